@@ -4,6 +4,11 @@ PARTITIONS := lookup_slice key_builder
 FLOW_THREADS ?= 8
 FLOW_VARIANT ?= base
 
+# The closing hold passes of every level's ECO stage aim at 10 ps at each
+# corner: hold inside a partition reads 4 to 6 ps worse in flat timing than
+# alone, and the late changes route new nets beside these paths.
+export ECO_HOLD_PASS_MARGIN ?= 10
+
 # The platform sets its own DONT_USE_CELLS, so the list is given on the command
 # line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -75,13 +80,16 @@ $(1)-final: $(1)-route
 	$$(MAKE) --no-print-directory $(1)-clock-report $(1)-corner-timing REPORT_ODB=6_final.odb
 
 # Repair of the last setup and hold misses on the routed database with its
-# own extraction; only the nets that change are routed again. It runs once
+# own extraction; only the nets that change are routed again. Two hold passes
+# with one corner loaded follow, at FF and then at SS. It runs once
 # on each routed database, which eco.done marks.
 .PHONY: $(1)-eco
 $(1)-eco: $(1)-final
 	results=$$(BUILD)/flow/$(1)/results/asap7/$(1)/$$(FLOW_VARIANT); \
 	if [ ! -f $$$$results/eco.done ] || [ $$$$results/5_route.odb -nt $$$$results/eco.done ]; then \
 	  $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_timing,6_final.odb,6_final.sdc) && \
+	  RUN_CORNER=fast $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_hold,6_1_fill.odb,,eco_hold_fast) && \
+	  RUN_CORNER=slow SIGNOFF_ROLE=slow $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_hold,6_1_fill.odb,,eco_hold_slow) && \
 	  $$(call orfs,$(1),$$(FLOW_VARIANT)) do-6_final.sdc do-6_report do-gds && \
 	  $$(MAKE) --no-print-directory $(1)-clock-report $(1)-corner-timing REPORT_ODB=6_final.odb && \
 	  touch $$$$results/eco.done; \

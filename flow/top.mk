@@ -125,11 +125,14 @@ atcam_top-final:
 	$(MAKE) --no-print-directory atcam_top-clock-report atcam_top-corner-timing TOP_REPORT_ODB=6_final.odb
 
 # Repair of slew and setup on the routed database with its own extraction,
-# once on each routed database, which eco.done marks.
+# then hold at FF and at SS with one corner loaded, once on each routed
+# database, which eco.done marks.
 .PHONY: atcam_top-eco
 atcam_top-eco:
 	if [ ! -f $(TOP_RESULTS)/eco.done ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/eco.done ]; then \
 	  $(call top_tcl,flow/common/eco_timing.tcl,6_final.odb,6_final.sdc) && \
+	  RUN_CORNER=fast $(call top_tcl,flow/common/eco_hold.tcl,6_1_fill.odb,) RUN_LOG=eco_hold_fast && \
+	  RUN_CORNER=slow SIGNOFF_ROLE=slow $(call top_tcl,flow/common/eco_hold.tcl,6_1_fill.odb,) RUN_LOG=eco_hold_slow && \
 	  $(top_orfs) do-6_final.sdc do-6_report do-gds && \
 	  $(MAKE) --no-print-directory atcam_top-clock-report atcam_top-corner-timing TOP_REPORT_ODB=6_final.odb && \
 	  touch $(TOP_RESULTS)/eco.done; \

@@ -23,22 +23,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# An instance's state is its master, location and the net on each pin, so
-# that a pin swap counts as a change too.
-proc instance_state {inst} {
-  set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend state [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }
-  return $state
-}
-
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [instance_state $inst]
-}
+source [file dirname [info script]]/eco_route.tcl
+set before [eco_snapshot]
 
 # REPAIR
 set_dont_use $::env(DONT_USE_CELLS)
@@ -98,34 +84,7 @@ if {$::env(ECO_REPAIR_HOLD)} {
 }
 detailed_placement
 
-# Nets whose pins were added, resized or moved lose their wires, and the
-# router connects them again.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-}
-foreach net [dict values $changed] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "Nets routed again: [dict size $changed]"
-
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
+eco_reroute $before $::env(REPORTS_DIR)/eco_route_drc.rpt
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

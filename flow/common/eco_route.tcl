@@ -1,0 +1,51 @@
+# ROUTED DATABASE EDITS
+# An instance's state is its master, location and the net on each pin, so
+# that a pin swap counts as a change too.
+proc instance_state {inst} {
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend state [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $state
+}
+
+proc eco_snapshot {} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [instance_state $inst]
+  }
+  return $before
+}
+
+# Nets whose pins were added, resized or moved lose their wires, and the
+# router connects them again. The caller has run global_route
+# -start_incremental before its edits.
+proc eco_reroute {before drc_report} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set changed [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "Nets routed again: [dict size $changed]"
+
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  return [dict size $changed]
+}
