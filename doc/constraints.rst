@@ -206,10 +206,11 @@ Exceptions
 
 The partitions have no exception other than the mode's case analysis. Their
 reset arrives synchronously from the top's reset pipeline and is budgeted like
-any other input. The top has the following, in both modes. Each bound is one
-clk period (888.89 ps), the specification's limit for crossings and
-asynchronous inputs, set with -ignore_clock_latency and paired with a hold-only
-false path. There is no full false path, multicycle path or clock group.
+any other input. The top has the following, in both modes unless the table
+says otherwise. Each bound is one clk period (888.89 ps), the specification's
+limit for crossings and asynchronous inputs, set with -ignore_clock_latency and
+paired with a hold-only false path. There is no full false path, multicycle
+path or clock group.
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +240,12 @@ false path. There is no full false path, multicycle path or clock group.
        registers' output nets, which survive the flow's swap of the registers
        for scan flops. A -from clock beside -through nets crashes OpenSTA, so
        the launch clock is implied by the nets.
+   * - Setup from scan_in[*], func mode only
+     - With scan_en at 0 every scan flop takes D, so no register captures a
+       scan input and its setup has no meaning. Hold stays timed. The path
+       from the SW ports to the chain heads of the east slices carries the
+       top's 30% budget and the partition's in series, and missed in flat
+       timing by 9.7 ps at SS. The sign-off equivalence check of every level
+       holds scan_en at 0 against RTL in which scan_in is never read, so no
+       register's next state depends on scan_in in this mode. The shift mode
+       times these paths in full.
