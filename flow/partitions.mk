@@ -88,11 +88,40 @@ $(1)-eco: $(1)-final
 	results=$$(BUILD)/flow/$(1)/results/asap7/$(1)/$$(FLOW_VARIANT); \
 	if [ ! -f $$$$results/eco.done ] || [ $$$$results/5_route.odb -nt $$$$results/eco.done ]; then \
 	  $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_timing,6_final.odb,6_final.sdc) && \
+	  $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_extract,6_1_fill.odb,,eco_extract_fast) && \
 	  RUN_CORNER=fast $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_hold,6_1_fill.odb,,eco_hold_fast) && \
+	  $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_extract,6_1_fill.odb,,eco_extract_slow) && \
 	  RUN_CORNER=slow SIGNOFF_ROLE=slow $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_hold,6_1_fill.odb,,eco_hold_slow) && \
 	  $$(call orfs,$(1),$$(FLOW_VARIANT)) do-6_final.sdc do-6_report do-gds && \
 	  $$(MAKE) --no-print-directory $(1)-clock-report $(1)-corner-timing REPORT_ODB=6_final.odb && \
 	  touch $$$$results/eco.done; \
+	fi
+
+# REVISION B
+# The late change of each level is a script on its routed base database
+# (flow/LEVEL/eco_revb.tcl), written into flow variant revb beside the
+# resynthesized netlist of the patched RTL, which equivalence reads, and
+# followed by the same hold passes as the base's ECO stage. It runs again
+# when the base database or a script changes.
+.PHONY: $(1)-revb
+$(1)-revb: $(1)-revb-synth
+	base=$$(BUILD)/flow/$(1)/results/asap7/$(1)/base; \
+	revb=$$(BUILD)/flow/$(1)/results/asap7/$(1)/revb; \
+	test -f $$$$base/eco.done || { echo "$(1): the base database has not been through its ECO stage"; exit 1; }; \
+	inputs=$$$$(cat $$$$base/6_final.odb $$(ROOT)/flow/$(1)/eco_revb.tcl $$(ROOT)/flow/common/eco_edit.tcl \
+	  $$(ROOT)/flow/common/eco_route.tcl | md5sum); \
+	if [ "$$$$(cat $$$$revb/revb.done 2>/dev/null)" != "$$$$inputs" ]; then \
+	  for kind in odb sdc spef; do cp $$$$base/6_final.$$$$kind $$$$revb/6_eco_base.$$$$kind; done && \
+	  cp $$$$base/6_final.sdc $$$$revb/5_route.sdc && \
+	  $$(call orfs,$(1),revb) -f $$(FLOW_HOME)/Makefile -f $$(ROOT)/flow/common/run.mk \
+	    RUN_TCL=$$(ROOT)/flow/$(1)/eco_revb.tcl RUN_LOG=eco_revb run-tcl && \
+	  $$(call run_tcl,$(1),revb,eco_extract,6_1_fill.odb,,eco_extract_fast) && \
+	  RUN_CORNER=fast $$(call run_tcl,$(1),revb,eco_hold,6_1_fill.odb,,eco_hold_fast) && \
+	  $$(call run_tcl,$(1),revb,eco_extract,6_1_fill.odb,,eco_extract_slow) && \
+	  RUN_CORNER=slow SIGNOFF_ROLE=slow $$(call run_tcl,$(1),revb,eco_hold,6_1_fill.odb,,eco_hold_slow) && \
+	  $$(call orfs,$(1),revb) do-6_final.sdc do-6_report do-gds && \
+	  $$(MAKE) --no-print-directory $(1)-clock-report $(1)-corner-timing FLOW_VARIANT=revb REPORT_ODB=6_final.odb && \
+	  echo "$$$$inputs" > $$$$revb/revb.done; \
 	fi
 
 # One session for each corner, as sign-off times them.

@@ -131,12 +131,48 @@ atcam_top-final:
 atcam_top-eco:
 	if [ ! -f $(TOP_RESULTS)/eco.done ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/eco.done ]; then \
 	  $(call top_tcl,flow/common/eco_timing.tcl,6_final.odb,6_final.sdc) && \
+	  $(call top_tcl,flow/common/eco_extract.tcl,6_1_fill.odb,) RUN_LOG=eco_extract_fast && \
 	  RUN_CORNER=fast $(call top_tcl,flow/common/eco_hold.tcl,6_1_fill.odb,) RUN_LOG=eco_hold_fast && \
+	  $(call top_tcl,flow/common/eco_extract.tcl,6_1_fill.odb,) RUN_LOG=eco_extract_slow && \
 	  RUN_CORNER=slow SIGNOFF_ROLE=slow $(call top_tcl,flow/common/eco_hold.tcl,6_1_fill.odb,) RUN_LOG=eco_hold_slow && \
 	  $(top_orfs) do-6_final.sdc do-6_report do-gds && \
 	  $(MAKE) --no-print-directory atcam_top-clock-report atcam_top-corner-timing TOP_REPORT_ODB=6_final.odb && \
 	  touch $(TOP_RESULTS)/eco.done; \
 	fi
+
+# REVISION B
+# The top's own logic does not change. Its revision B is the routed base
+# database in flow variant revb, read with the revision B partitions' views
+# and merged with their GDS. The key builder's lfv_sideband pin gains a hold
+# check in revision B, so the ECO stage's hold passes run again, and the final
+# report, extraction, timing and GDS are made again.
+REVB_VIEW_DIR = $(BUILD)/flow/views_revb
+.PHONY: atcam_top-revb
+atcam_top-revb:
+	$(MAKE) --no-print-directory lookup_slice-revb key_builder-revb
+	$(MAKE) --no-print-directory $(REVB_VIEW_DIR)/key_builder/views.done $(REVB_VIEW_DIR)/lookup_slice/views.done \
+	  VIEW_DIR=$(REVB_VIEW_DIR) VIEW_VARIANT=revb VIEW_STAGE=6_final
+	base=$(BUILD)/flow/atcam_top/results/asap7/atcam_top/base; \
+	revb=$(BUILD)/flow/atcam_top/results/asap7/atcam_top/revb; \
+	test -f $$base/eco.done || { echo "atcam_top: the base database has not been through its ECO stage"; exit 1; }; \
+	mkdir -p $$revb && \
+	cp $$base/1_2_yosys.v $$revb/1_2_yosys.v && \
+	cp $$base/6_final.odb $$revb/6_1_fill.odb && \
+	cp $$base/6_final.sdc $$revb/6_1_fill.sdc && \
+	cp $$base/6_final.sdc $$revb/5_route.sdc && \
+	cp $$base/3_place.sdc $$revb/3_place.sdc
+	RUN_CORNER=fast $(MAKE) --no-print-directory atcam_top-eco-hold TOP_VARIANT=revb VIEW_DIR=$(REVB_VIEW_DIR)
+	RUN_CORNER=slow SIGNOFF_ROLE=slow $(MAKE) --no-print-directory atcam_top-eco-hold TOP_VARIANT=revb VIEW_DIR=$(REVB_VIEW_DIR)
+	$(MAKE) --no-print-directory atcam_top-orfs-do-6_final.sdc atcam_top-orfs-do-6_report atcam_top-orfs-do-gds \
+	  TOP_VARIANT=revb VIEW_DIR=$(REVB_VIEW_DIR)
+	$(MAKE) --no-print-directory atcam_top-clock-report atcam_top-corner-timing TOP_REPORT_ODB=6_final.odb \
+	  TOP_VARIANT=revb VIEW_DIR=$(REVB_VIEW_DIR)
+
+# One hold pass of the ECO stage at RUN_CORNER.
+.PHONY: atcam_top-eco-hold
+atcam_top-eco-hold:
+	$(call top_tcl,flow/common/eco_extract.tcl,6_1_fill.odb,) RUN_LOG=eco_extract_$(RUN_CORNER)
+	$(call top_tcl,flow/common/eco_hold.tcl,6_1_fill.odb,) RUN_LOG=eco_hold_$(RUN_CORNER)
 
 # Stage database that the clock and corner reports read.
 TOP_REPORT_ODB ?= 6_final.odb

@@ -6,9 +6,10 @@ source [file dirname [info script]]/eco_route.tcl
 # times it. A session that holds both corners takes the neighbors' edge from
 # the fast corner at the slow one too, which leaves output hold at SS
 # unchecked, so the ECO stage ends with one pass at FF and one at SS
-# (SIGNOFF_ROLE=slow, the edge at 500 ps). Each pass extracts the database as
-# it stands, repairs hold to ECO_HOLD_PASS_MARGIN at its corner while keeping that
-# corner's setup, and routes only the nets that change.
+# (SIGNOFF_ROLE=slow, the edge at 500 ps). Each pass reads the extraction of
+# the database as it stands, repairs hold to ECO_HOLD_PASS_MARGIN at its
+# corner while keeping that corner's setup, and routes only the nets that
+# change.
 set corner $::env(RUN_CORNER)
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
@@ -17,11 +18,9 @@ read_db $::env(RESULTS_DIR)/$::env(RUN_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/eco_hold_$corner.spef
-write_spef $spef
+# PARASITICS
+# Extracted in a session of its own by eco_extract.tcl.
+set spef $::env(RESULTS_DIR)/eco_extract.spef
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
@@ -35,6 +34,13 @@ set endpoints [sta::endpoint_violation_count min]
 puts "Hold endpoints under 0 ps at $corner: $endpoints"
 
 # REPAIR
+# A pass with nothing under its margin leaves the database as it is.
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$hold_slack >= $::env(ECO_HOLD_PASS_MARGIN) && ($corner eq "fast" || $setup_slack >= 0)} {
+  puts "Hold at $corner is at or above $::env(ECO_HOLD_PASS_MARGIN) ps: nothing to repair"
+  exit
+}
 set before [eco_snapshot]
 remove_fillers
 global_route -start_incremental
@@ -45,16 +51,9 @@ if {$corner eq "slow"} {
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_PASS_MARGIN) -max_buffer_percent 20
 detailed_placement
-set rerouted [eco_reroute $before $::env(REPORTS_DIR)/eco_hold_${corner}_drc.rpt]
+eco_reroute $before $::env(REPORTS_DIR)/eco_hold_${corner}_drc.rpt
 
-# The repaired database is extracted again for the closing figures.
-if {$rerouted > 0} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
-  read_sdc $::env(LEVEL_SDC_FILE)
-  read_spef $spef
-}
+# New wires are not extracted here, so these figures are a first reading.
 puts "Hold at $corner after the repair:"
 report_worst_slack -min
 report_tns -min
