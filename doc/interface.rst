@@ -58,7 +58,7 @@ Top-level ports
      - 1
      - in
      - clk
-     - Non-first fragment marker, not used by the base design
+     - Non-first fragment marker, read by revision B only (Lookups, rule 1)
    * - res_valid
      - 4
      - out
@@ -68,7 +68,7 @@ Top-level ports
      - 4
      - out
      - clk
-     - An entry matched
+     - An entry matched (Lookups, rules 7 and 8)
    * - res_error
      - 4
      - out
@@ -132,13 +132,21 @@ lfv_sideband for one cycle. One lookup can be issued every cycle, without
 backpressure. Its four results appear on the res ports exactly 12 cycles after
 the clk edge that sampled lfv_valid, all four in the same cycle and in issue
 order. res_valid is 1 in that cycle and 0 in cycles that carry no result.
+The parser drives lfv_sideband to 1 with a non-first fragment and to 0 with
+every other lookup, in both revisions. The bit is read only with lfv_valid.
+
+Two revisions are specified. Revision A (base) is the design as frozen, and
+revision B adds the two late changes of the key partitioner specification
+(Late changes (revision B)). They differ only in rules 1 and 8 below.
 
 The lookup proceeds as follows.
 
 1. The profile entry ``P = profile[lfv_profile]`` is read. For each key byte k
    (0 to 31), ``key[8k+7:8k] = P[7k+6] ? lfv_data byte P[7k+5:7k] : 0``.
-   Profile bits 224 to 255 are reserved. They are stored and never affect a
-   lookup in the base design.
+   Profile bits 224 to 255 are reserved and stored. In revision A (base) none
+   of them affects a lookup. In revision B, when lfv_sideband is 1 and P[224]
+   is 1, key bytes 28 to 31 (key[255:224]) are 0. Bits 225 to 255 affect no
+   lookup in either revision.
 2. Each table t then uses its own slice configuration C. For each slice key
    byte j (0 to 19), ``skey[8j+7:8j] = key byte C.byte_select[j]``, giving a
    160-bit slice key.
@@ -156,9 +164,22 @@ The lookup proceeds as follows.
 7. The lowest matching entry wins. hit, index and pointer come from it. On a
    miss, index and pointer are 0.
 8. error is 1 when any codeword of the row is uncorrectable. A correctable
-   error is corrected and is not reported. With an uncorrectable codeword the
-   hit, index and pointer are still computed from the corrected-as-possible
-   data and reported beside error ("flagged hit").
+   error is corrected and is not reported. In revision A (base), with an
+   uncorrectable codeword the hit, index and pointer are still computed from
+   the corrected-as-possible data and reported beside error ("flagged hit").
+   In revision B the result is then a miss with error 1, index 0 and pointer
+   0, also when the other entry of the row is clean and matches.
+
+The bucket memories have no defined contents after power-up. An unwritten
+codeword decodes as uncorrectable when it reads as all zeros or all ones, and
+about half the time when it holds random bits. Software therefore writes every
+entry of every row that a valid descriptor can reach, with valid 0 in an entry
+that holds no rule, before lookups can reach the row (for a new descriptor,
+before it is written with valid 1). A row with an unwritten entry can read
+with error set. In revision A a written entry that matches is then reported
+beside the error (a flagged hit). In revision B the row then reads as a miss
+with error, so the rules already written in it are not found while the table
+is still being filled.
 
 Table formats
 -------------
@@ -221,8 +242,14 @@ Entry e of a row is held in bucket memories 3e, 3e + 1 and 3e + 2 at the row's
 address, group g in memory 3e + g.
 
 Profile entry (256 bits, 64 entries, one 64x256 memory): bits 7k+6 : 7k hold
-{enable, source byte[5:0]} of key byte k, bits 255:224 are reserved. Bit 224 is
-kept for a later change and is written with the rest.
+{enable, source byte[5:0]} of key byte k, bits 255:224 are reserved and are
+written with the rest. Bit 224 zeroes key bytes 28 to 31 of a non-first
+fragment in revision B (Lookups, rule 1) and is ignored in revision A (base).
+Bits 225 to 255 are ignored in both. Software writes the reserved bits as 0 in
+both revisions and sets bit 224 only in a profile whose non-first fragments
+are to lose their L4 bytes in revision B. A configuration that works in
+revision A with other values there can zero the L4 bytes of some lookups in
+revision B.
 
 SEC-DED code
 ------------

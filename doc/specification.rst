@@ -447,6 +447,110 @@ of the 33 macros out. Most of the excess is in the key builder, 41% over its
 planned 22,000 cells, mostly in its 256 one-of-64 byte selects. The slice is
 10% over its plan. Nothing was added or removed to move these counts.
 
+We corrected the planned sizes from the netlists of the frozen RTL, which
+were synthesized again as flow variant sizes and are cell for cell the same
+as the base netlists. Each combinational cell is charged to the registers or
+macro pins that its output reaches. A cell that reaches several bits of one
+select, such as a buffer on a select line, is counted as fan-out.
+
+Nearly all the logic is in wide selects. Synthesis builds each one-of-N
+select separately from NAND2, OA211, AO21, OR3 and OR4 cells, at 1.4 to 1.5
+cells per input and with no decode shared between bit planes, and then
+buffers the select and data lines that drive many selects.
+
+.. list-table:: key_builder, 31,003 cells
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Per unit
+   * - Byte crossbar, 256 one-of-64 selects (32 key bytes x 8 bit planes)
+     - 22,229
+     - 86.8 per select
+   * - Select fan-out, each key byte's select and enable to its eight planes
+     - 3,392
+     - 106 per key byte
+   * - Vector fan-out, each vector bit to the 32 selects of its plane
+     - 2,035
+     - 4.0 per vector bit
+   * - Flops (input, two vector delays, profile, key, control) and clock gates
+     - 2,033
+     - 2,029 flops, 4 gates
+   * - Inverters after the QN-only flops, between the vector delays and at
+       the key port
+     - 1,279
+     -
+   * - Profile write, valid bits and other ports
+     - 35
+     -
+
+The planned 22,000 cells is about what the 256 selects take alone. With
+their fan-out and the flops, the key builder's planned size is 31,000 cells.
+
+.. list-table:: lookup_slice, 23,890 cells
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Per unit
+   * - Byte select, 160 one-of-32 selects with their fan-out
+     - 9,802
+     - 61 per select (49 without fan-out)
+   * - Descriptor index gather, seven one-of-256 selects on the bus word
+     - 3,123
+     - 446 per index bit
+   * - Row offset gather, 32 one-of-40 selects on the descriptor read
+     - 2,312
+     - 72 per select
+   * - Index positions resolved through the byte selects at a write
+     - 1,145
+     -
+   * - SEC-DED syndrome, parity, decode and correction
+     - 3,286
+     - 548 per codeword
+   * - Masked compare, pointer and rule index
+     - 688
+     - 115 per codeword
+   * - Flops and clock gates
+     - 2,269
+     - 2,247 flops, 22 gates
+   * - Key pipeline, holding register, row address, result and control
+     - 1,265
+     -
+
+The selects and gathers take 16,382 cells (69%), and decode and compare
+3,974. The frozen RTL synthesizes to 23,890 cells against 24,098 at first
+synthesis, so the slice's planned size is 24,000 cells.
+
+The top was not synthesized in the flow for this count, because its flow
+reads the partitions' views. Its CI check synthesis, which maps the same
+RTL but adds no buffers, gives 3,702 cells of its own:
+
+.. list-table:: atcam_top, 3,702 cells in the check synthesis
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - Broadcast register with the write-word assembly and merge
+     - 1,572 (258 flops)
+   * - Write staging: staging words, fill mask, commit register, sequencer
+     - 611 (434 flops)
+   * - Ring node
+     - 476 (195 flops)
+   * - SEC-DED encoder, shared by every 120-bit group
+     - 414
+   * - Inverters into the partitions' bus and cfg inputs
+     - 362
+   * - Output registers at the east edge
+     - 228 (112 flops)
+   * - Reset synchronizers and pipeline, clock gates, other
+     - 39 (9 flops, 20 gates)
+
+Most of the top is its write path. The flow's own synthesis, with buffers,
+gave 4,385 cells (run atcam_top_route), so the top's planned size is 4,400
+cells rather than 10,000, and the block's is 31,003 + 4 x 23,890 + 4,385 =
+130,948 cells before placement.
+
 The slice outline departs from the estimate above. With the byte select and
 the gathers taking 73% of the slice's cell area, a 176 x 100 um shape spread
 that logic along a strip above the bucket macros, and the descriptor address
@@ -685,6 +789,12 @@ Cell mix
 SLVT cells are at most 32% of the cells of each level, for leakage. Paths that
 miss take LVT first.
 
+The share is counted over every cell of the level that has transistors, so
+decaps count with the logic, because they leak too. Fill and tap cells
+(FILLER, FILLERxp5, TAPCELL and TAPCELL_WITH_FILLER) have no devices in the
+kit's netlists and are left out, since their number only follows the free
+row area. A partition's cells are counted in its own run, not in the top's.
+
 Clock tree
 ----------
 
@@ -797,37 +907,156 @@ our own mean register arrival at FF, since their trees scale like ours.
 - At FF the same checks are made with 500 ps replaced by our mean register
   arrival at FF.
 
-Late changes designed in
-------------------------
+Late changes (revision B)
+-------------------------
 
-Two functional changes are expected after netlist freeze. Each is made by a
-script on the routed database, proved equivalent to its RTL and signed off
-again, with at most 300 cells added or resized and 1% of cells moved per
-level. Macros, pins, the power grid and the clock tree stay as they are, and
-new flops join existing clock leaves and scan chains. The base design already
-carries what each change needs.
+Two functional changes were made after netlist freeze. The frozen design is
+revision A (base), and revision B is revision A with both changes. Revision A
+stays exactly as make rebuilds it from the committed RTL and scripts, and
+revision B is made beside it.
+
+- The RTL changes are kept as patches in eco/revb/, one for each changed
+  module, with the bench's own patch beside them. ``make eco-rtl`` copies rtl/,
+  tb/, sim/ and constraints/ to build/eco/revb/ and applies the patches there.
+  ``make lookup_slice-revb-synth`` and ``make key_builder-revb-synth``
+  synthesize that copy into flow variant revb. The resynthesized netlist is
+  the reference for equivalence, register by register.
+- A Tcl script edits the routed revision A database of each changed level. It
+  adds or resizes at most 300 cells and moves at most 1% of the cells. Macros,
+  pins, the power grid and the clock tree stay as they are, and new flops join
+  existing clock-gate leaves and scan chains.
+- Each level has its own sign-off configuration for revision B
+  (lookup_slice_revb, key_builder_revb and atcam_top_revb) with the same
+  locked limits as revision A. The top's own logic is the same in both
+  revisions, and its revision B holds the revision B partitions.
+
+Each change is placed where revision A held a reserve for it, and spends one
+two-input gate of delay there.
 
 .. list-table::
    :header-rows: 1
 
    * - Change
-     - What the base design provides
-     - Reserve held in the base
-   * - lookup_slice: a row with an uncorrectable error returns a miss with
-       error set
-     - The row's uncorrectable flags are registered at edge 10 beside the
-       partial matches, so the change is a few gates in the edge 10 to 11
-       stage.
-     - That stage keeps at least 60 ps of setup slack and a local placement
-       density of at most 60%.
-   * - key_builder: with lfv_sideband marking a non-first fragment and profile
-       bit 224 set, key bytes 28 to 31 (L4 ports) read as zero
-     - lfv_sideband reaches the key builder's port and is unread. Bit 224 is
-       carried from the ring and written with the rest of the entry, and its
-       SRAM output is left open. The change adds about four flops on existing
-       clock-gate leaves and chains and 33 gates on key bytes 28 to 31 before
-       the key register.
-     - Those 32 paths keep at least 60 ps of setup slack.
+     - Stage
+     - Cells added by the script
+     - Reserve held in revision A
+   * - lookup_slice: an uncorrectable row reads as a miss with error set
+     - edge 10 to 11
+     - 1 inverter, 26 AND2
+     - At least 60 ps of setup slack in the stage and a local placement
+       density of at most 60%
+   * - key_builder: key bytes 28 to 31 (L4 ports) read as zero on a
+       non-first fragment
+     - edges 0 to 2
+     - 1 port buffer, 2 scan flops, 2 inverters, 1 NAND2, 4 AND2
+     - The profile register's inputs, behind the profile memory's read
+
+The hold passes of the ECO stage follow each script, at FF and then at SS,
+and their buffers count with the script's cells.
+
+Uncorrectable row as a miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B an uncorrectable codeword anywhere in the addressed row makes
+the whole row untrusted. The result is a miss with error set (hit 0, index 0,
+pointer 0, error 1, valid 1) at the same latency of 12 cycles, also when the
+other entry of the row is clean and matches. A correctable error is still
+corrected and not reported, and a descriptor with its valid bit clear still
+gives a miss with error 0. Revision A keeps the flagged hit.
+
+Note that an unwritten entry decodes as uncorrectable (two check bits are
+inverted), so in revision B a row with one entry never written reads as a
+miss with error for every key. Software must write every entry of every row
+that a valid descriptor can reach, with valid 0 where the entry is unused,
+before lookups reach it.
+
+In the RTL, hit10, index10 and pointer10 are each ANDed with the inverse of
+error10 before the result register. error10 is the existing row error (search10
+and any of the six uncorrectable flags), and res_error and res_valid are
+unchanged.
+
+The netlist has no error10 net of its own. The D pin of res_error is reset_n
+and error10, so the script takes that net, which is 0 in reset like every old
+D of the result register. It adds one inverter on it and 26 AND2 gates in
+front of the D pins of res_hit, res_index[8:0] and res_pointer[15:0], so that
+each new D is the old D and not the error D. The 26 flops stay on the clock
+gate u_result_gate, and no flop, clock or scan connection changes. Each path
+into those flops gains an inverter or an AND2. Hold at those flops can only
+improve.
+
+L4 ports zeroed on a non-first fragment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B lfv_sideband is sampled with lfv_valid, lfv_data and
+lfv_profile at edge 0. When it is 1 (a non-first fragment) and bit 224 of the
+profile entry read for the same lookup is 1, key bytes 28 to 31
+(key_data[255:224], the L4 ports) are 0. In every other case the key is the
+one revision A builds. Revision A ignores both bits. Bit 224 is carried over
+the ring and written with the rest of the profile entry in both revisions
+(review R6), so software can set it. Reserved profile bits must be written 0
+unless this rule is wanted, and lfv_sideband must be 0 except on a non-first
+fragment, since a configuration that works on revision A with bit 224 set
+zeroes the L4 bytes on revision B.
+
+A key byte whose enable bit is 0 reads as 0, so the change clears the enables
+of key bytes 28 to 31 (profile bits 202, 209, 216 and 223) as the profile is
+registered at edge 2. That input is the profile memory's read, with several
+hundred picoseconds to spare, while the crossbar's 32 paths into
+key_data[255:224] keep their own slack untouched. The sideband travels with
+the vector through edges 0 and 1 and meets the memory read of its own lookup
+at edge 2, so each lookup meets its own sideband and profile entry even when
+lookups arrive back to back (review R1). The RTL adds two registers. Like the
+vector registers beside them, they have no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Edge
+     - Clock gate (enable)
+     - Input
+   * - input_sideband
+     - 0
+     - u_input_gate (lfv_valid)
+     - lfv_sideband
+   * - delay1_sideband
+     - 1
+     - u_delay1_gate (input_valid)
+     - input_sideband
+
+zero_l4 is delay1_sideband and read data bit 224, and the four enable bits of
+the profile register take their read data bit and not zero_l4.
+
+In the netlist the two flops are scan flops, each on the clock-gate leaf of
+the stage that it joins and of the same master as a register beside it. Each
+is inserted into the scan chain of that register, right after it, so two
+chains grow by one flop each. SDFH has only QN, so an inverter gives each
+flop's true value to the logic after it, and each register holds the value
+that its RTL names. lfv_sideband gets a port buffer like every other input.
+The profile memory's read data pin 224, open in revision A, drives a NAND2
+with delay1_sideband, and four AND2 gates in front of the D pins of profile
+bits 202, 209, 216 and 223 make each new D the old D and that NAND2.
+
+lfv_sideband is unread in revision A, so its pin has no hold check in the key
+builder's revision A view, and the top's hold repair padded the other 519
+vector inputs but not this one. Revision B's top therefore runs the ECO
+stage's hold passes again with the revision B views.
+
+Verification
+~~~~~~~~~~~~
+
+Revision B is checked as revision A is, and in addition:
+
+- equivalence of the edited netlist against the netlist resynthesized from the
+  patched RTL
+- the bench on the patched RTL and on the netlist, with the revision B tests
+  of both changes and ten of the twelve revision A runs, checked against
+  revision B's results. The sign-off command takes at most twelve runs, so
+  rewrite and ecc_mask, whose results are the same in both revisions, run on
+  revision A only.
+- a [frozen] comparison of each edited database against revision A's routed
+  database
+- the scan shift simulation through the chains that took the new flops
 
 Test
 ----

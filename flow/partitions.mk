@@ -109,7 +109,7 @@ $(1)-revb: $(1)-revb-synth
 	revb=$$(BUILD)/flow/$(1)/results/asap7/$(1)/revb; \
 	test -f $$$$base/eco.done || { echo "$(1): the base database has not been through its ECO stage"; exit 1; }; \
 	inputs=$$$$(cat $$$$base/6_final.odb $$(ROOT)/flow/$(1)/eco_revb.tcl $$(ROOT)/flow/common/eco_edit.tcl \
-	  $$(ROOT)/flow/common/eco_route.tcl | md5sum); \
+	  $$(ROOT)/flow/common/eco_route.tcl $$(ROOT)/flow/common/eco_hold.tcl $$(ROOT)/flow/common/eco_extract.tcl | md5sum); \
 	if [ "$$$$(cat $$$$revb/revb.done 2>/dev/null)" != "$$$$inputs" ]; then \
 	  for kind in odb sdc spef; do cp $$$$base/6_final.$$$$kind $$$$revb/6_eco_base.$$$$kind; done && \
 	  cp $$$$base/6_final.sdc $$$$revb/5_route.sdc && \

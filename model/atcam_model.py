@@ -10,6 +10,11 @@ PROFILES = 64
 KEY_BYTES = 32
 SLICE_KEY_BITS = 160
 
+# REVISIONS
+REVISIONS = ("A", "B")
+L4_ZERO_BIT = 224         # profile bit
+L4_FIRST_KEY_BIT = 224    # key bytes 28 to 31
+
 # RING PACKET FIELDS
 OP_READ = 1
 OP_WRITE = 2
@@ -181,11 +186,13 @@ def unpack_profile(word):
 
 
 # KEY PATH
-def build_key(profile_word, data):
+def build_key(profile_word, data, sideband=0, revision="A"):
     key = 0
     for k, key_byte in enumerate(unpack_profile(profile_word)):
         if key_byte.enable:
             key |= field(data, 8 * key_byte.source, 8) << (8 * k)
+    if revision == "B" and sideband and field(profile_word, L4_ZERO_BIT, 1):
+        key = field(key, 0, L4_FIRST_KEY_BIT)
     return key
 
 
@@ -219,7 +226,7 @@ def entry_matches(entry, skey):
     return entry.valid == 1 and (skey ^ entry.value) & entry.mask == 0
 
 
-def search_row(codewords, skey, flip_on_uncorrectable=False):
+def search_row(codewords, skey, flip_on_uncorrectable=False, revision="A"):
     """Return (hit, error, index, pointer) for one row of stored codewords."""
     error = 0
     winner = None
@@ -232,6 +239,8 @@ def search_row(codewords, skey, flip_on_uncorrectable=False):
         entry = unpack_entry(groups)
         if winner is None and entry_matches(entry, skey):
             winner = entry
+    if error and revision == "B":
+        return 0, 1, 0, 0
     if winner is None:
         return 0, error, 0, 0
     return 1, error, winner.index, winner.pointer
@@ -243,9 +252,13 @@ class AtcamModel:
     Memory that was never written reads as zero, as RTL memories start in
     simulation, and any lookup that touched it is marked unknown. The slice
     configuration has no reset either, so it is treated the same way until
-    it is written."""
+    it is written. Revision "A" is the base design and "B" adds the two late
+    changes: an uncorrectable row reads as a miss with error, and a non-first
+    fragment under profile bit 224 gets zero key bytes 28 to 31."""
 
-    def __init__(self):
+    def __init__(self, revision="A"):
+        assert revision in REVISIONS
+        self.revision = revision
         self.profiles = [None] * PROFILES
         self.descriptors = [[None] * DESCRIPTORS for _ in range(TABLES)]
         self.buckets = [[[None] * ROWS for _ in range(BUCKET_MEMORIES)] for _ in range(TABLES)]
@@ -270,10 +283,10 @@ class AtcamModel:
         self.clk_reset_seen = 1
 
     # LOOKUP
-    def lookup(self, data, profile_id, sideband=0, flip_on_uncorrectable=False):
-        del sideband  # unused by the base design
+    def lookup(self, data, profile_id, sideband=0, flip_on_uncorrectable=False, revision=None):
+        revision = revision or self.revision
         profile_word = self.profiles[profile_id]
-        key = build_key(profile_word or 0, data)
+        key = build_key(profile_word or 0, data, sideband, revision)
         results = []
         for table in range(TABLES):
             config_word = self.configs[table]
@@ -290,13 +303,13 @@ class AtcamModel:
             codewords = [self.buckets[table][m][row] for m in range(BUCKET_MEMORIES)]
             unknown |= any(word is None for word in codewords)
             codewords = [word or 0 for word in codewords]
-            hit, error, index, pointer = search_row(codewords, skey, flip_on_uncorrectable)
+            hit, error, index, pointer = search_row(codewords, skey, flip_on_uncorrectable, revision)
             results.append(Result(1, hit, error, index, pointer, int(unknown)))
         return results
 
-    def trace(self, data, profile_id):
+    def trace(self, data, profile_id, sideband=0, revision=None):
         """Descriptor and row reached in every table, for the generator."""
-        key = build_key(self.profiles[profile_id] or 0, data)
+        key = build_key(self.profiles[profile_id] or 0, data, sideband, revision or self.revision)
         reached = []
         for table in range(TABLES):
             skey = slice_key(self.configs[table] or 0, key)

@@ -25,6 +25,9 @@ CTRL_END = 1 << 3
 CTRL_ADVANCE = 1 << 4
 CTRL_NO_WAIT = 1 << 5
 
+# EXPECT LINE FLAGS
+PARTLY_WRITTEN = 1 << 30
+
 
 def random_bits(rng, width):
     return rng.getrandbits(width)
@@ -35,14 +38,20 @@ def pick(rng, items):
 
 
 class Program:
-    """Ring blocks, lookup groups and expected results of one bench run."""
+    """Ring blocks, lookup groups and expected results of one bench run.
 
-    def __init__(self, name, states):
+    A run of revision A also records what revision B expects of each lookup,
+    and writes the results that differ into its revb_NAME_delta.hex."""
+
+    def __init__(self, name, states, revision="A"):
         self.name = name
         self.states = states
+        self.revision = revision
         self.ring = []
         self.lookups = []
         self.expected = []
+        self.expected_b = []
+        self.partly = set()      # (lookup, table) that reach a partly written row
 
     # RING
     def send(self, model, packet, control=0, mask=0xFFFFFFFF):
@@ -77,7 +86,26 @@ class Program:
         results = [model.lookup(data, profile, sideband) for model in models]
         self.lookups.append([data, profile, sideband, 0])
         self.expected.append(results)
+        if self.revision == "A":
+            self.expected_b.append([model.lookup(data, profile, sideband, revision="B") for model in models])
         return results
+
+    def lookup_partly(self, model, data, profile, sideband=0):
+        """Add a lookup whose rows are written in part. Its expected results
+        read every unwritten codeword as a clean, invalid entry, and the
+        bench also takes a miss with error in a table marked partly written.
+        Return the results from zero memory and the expected ones."""
+        assert self.states == 1
+        zero = self.lookup([model], data, profile, sideband)[0]
+        clean = copy.deepcopy(model)
+        for t, (_, row, _) in enumerate(model.trace(data, profile, sideband)):
+            for memory in clean.buckets[t]:
+                if row is not None and memory[row] is None:
+                    memory[row] = encode(0)
+        results = clean.lookup(data, profile, sideband)
+        self.expected[-1] = [results]
+        self.partly.update((len(self.expected) - 1, t) for t in range(TABLES) if zero[t].unknown)
+        return zero, results
 
     def end_group(self):
         self.lookups[-1][3] = 1
@@ -93,12 +121,25 @@ class Program:
                  for data, profile, sideband, end in self.lookups]
         write_hex(self.name + "_lookup.hex", header, lines)
         lines = []
-        for results in self.expected:
+        for n, results in enumerate(self.expected):
             for state in results:
-                lines.append("".join("{:08x}".format(encode_result(r)) for r in reversed(state)))
+                words = [encode_result(r) | PARTLY_WRITTEN * ((n, t) in self.partly) for t, r in enumerate(state)]
+                lines.append("".join("{:08x}".format(word) for word in reversed(words)))
         write_hex(self.name + "_expect.hex", header, lines)
         write_hex(self.name + "_meta.hex", header,
                   ["{:08x}".format(v) for v in (self.states, len(self.lookups), len(self.ring))])
+        if self.revision == "A":
+            write_hex("revb_" + self.name + "_delta.hex", header + ", revision B changes", self.delta_lines())
+
+    def delta_lines(self):
+        """Count, then each expect line whose revision B result differs, with its line number."""
+        lines = []
+        for n, (results, results_b) in enumerate(zip(self.expected, self.expected_b)):
+            for state, (result, result_b) in enumerate(zip(results, results_b)):
+                if result != result_b:
+                    words = "".join("{:08x}".format(encode_result(r)) for r in reversed(result_b))
+                    lines.append("{:08x}{}".format(n * self.states + state, words))
+        return ["{:08x}".format(len(lines))] + lines
 
 
 def encode_result(result):
@@ -345,7 +386,7 @@ def reach_of(models, vectors):
 
 def start(program):
     """Model of the node right after the bench's power-up sequence."""
-    model = AtcamModel()
+    model = AtcamModel(program.revision)
     model.clk_reset_begin()
     model.clk_reset_end()
     model.clk_reset_seen = 0
@@ -1354,12 +1395,245 @@ def scan(base, rng):
     return program
 
 
+# REVISION B
+# Each run stands on its own tables and random source, so it can be
+# generated alone.
+REVB_PROFILE = 5
+REVB_ROWS = (40, 100, 160, 220)   # the erroneous row, with the clean row beside it at + 1
+ROW_BIT = 150                     # slice key bit gathered into row offset bit 0
+DESCRIPTOR_BIT = 151              # slice key bit read as descriptor index bit 0
+DOUBLE_ERRORS = ((3, 5), (0, 77), (1, 2), (64, 127), (4, 100), (16, 32))
+
+
+def revb_ecc(base, rng):
+    """Double errors in the row of a hit, in each of the six codewords, on
+    revision B. Entry 0 (rule X) and entry 1 (rule Y) match key K0, K1
+    matches Y alone and K2 neither. Every table takes its error in another
+    codeword at each step, and a clean row sits beside the erroneous one,
+    so the lookups of a group alternate between the two back to back. The
+    last step reads rows whose entry 1 was never written."""
+    del base
+    program = Program("revb_ecc", 1, "B")
+    filler = random_bits(rng, 512) & ~((1 << 160) - 1)
+    value = random_bits(rng, 160) & ~(1 << ROW_BIT | 1 << DESCRIPTOR_BIT)
+    free = [b for b in range(160) if b not in (ROW_BIT, DESCRIPTOR_BIT)]
+    care_x = rng.sample(free, 48)
+    care_y = rng.sample([b for b in free if b not in care_x[:8]], 40)
+    only_x = next(b for b in care_x if b not in care_y)
+    both = next(b for b in care_x if b in care_y)
+    rules = [Entry(value & sum(1 << b for b in care), sum(1 << b for b in care), random_bits(rng, 16), index, 1)
+             for care, index in ((care_x, 301), (care_y, 302))]
+    keys = {"K0": value, "K1": value ^ 1 << only_x, "K2": value ^ 1 << both}
+
+    model = start(program)
+    program.load(model, pack_profile([ProfileByte(1, k) for k in range(32)]), 8,
+                 commit_word(KIND_PROFILE, address=REVB_PROFILE))
+    config = pack_config(SliceConfig(list(range(20)), [DESCRIPTOR_BIT] + [200] * 6))
+    for t in range(TABLES):
+        program.load(model, config, 5, commit_word(KIND_CONFIG, t))
+        for d in range(2):
+            descriptor = Descriptor([ROW_BIT] + [0] * 7, 1, REVB_ROWS[t], 1 - d, random_bits(rng, 47))
+            program.load(model, pack_descriptor(descriptor), 4, commit_word(KIND_DESCRIPTOR, t, address=d))
+
+    def commit_rows(targets):
+        """Entries (table, entry, row, ECC_INJECT word or None) committed from the staged rule with keep."""
+        for e, rule in enumerate(rules):
+            staged = False
+            for t, entry, row, inject in targets:
+                if entry != e:
+                    continue
+                if inject is not None:
+                    program.write(model, ADDR_ECC_INJECT, inject)
+                command = commit_word(KIND_ENTRY, t, e, row, keep=1)
+                if staged:
+                    program.write(model, ADDR_COMMIT, command)
+                else:
+                    program.load(model, entry_staging(rule), 12, command)
+                    staged = True
+        program.end_block()
+
+    def look(errors):
+        """Error row and clean row on alternate cycles, then an invalid descriptor over the error row."""
+        flagged = 0
+        for name in ("K0", "K1", "K2"):
+            for row_bit in (0, 1):
+                data = filler | keys[name] | row_bit << ROW_BIT
+                results = program.lookup([model], data, REVB_PROFILE, rng.getrandbits(1))
+                assert clean_results(results)
+                for result in results[0]:
+                    if errors and not row_bit:
+                        assert (result.hit, result.error, result.index, result.pointer) == (0, 1, 0, 0)
+                    else:
+                        assert not result.error and result.hit == (name != "K2")
+                        assert result.index == (0, 301, 302)[("K2", "K0", "K1").index(name)]
+                base_results = model.lookup(data, REVB_PROFILE, revision="A")
+                flagged += sum(r.hit and r.error for r in base_results)
+        for row_bit in (0, 1):
+            data = filler | keys["K0"] | 1 << DESCRIPTOR_BIT | row_bit << ROW_BIT
+            results = program.lookup([model], data, REVB_PROFILE, rng.getrandbits(1))
+            assert all((r.hit, r.error) == (0, 0) for r in results[0])
+        program.end_group()
+        return flagged
+
+    commit_rows([(t, e, REVB_ROWS[t] + r, None) for t in range(TABLES) for e in range(2) for r in range(2)])
+    look(False)
+
+    # Step c puts a double error into codeword (c + t) mod 6 of table t, and
+    # the step after it writes that entry clean again.
+    flagged = 0
+    for c in range(6):
+        planted = []
+        for t in range(TABLES):
+            memory = (c + t) % 6
+            inject = inject_word(memory % 3, *DOUBLE_ERRORS[(c + 2 * t) % 6])
+            planted.append((t, memory // 3, REVB_ROWS[t], inject))
+        commit_rows(planted)
+        flagged += look(True)
+        commit_rows([(t, e, row, None) for t, e, row, _ in planted])
+        look(False)
+
+    # Single errors in both entries are still corrected and not reported.
+    commit_rows([(t, e, REVB_ROWS[t], inject_word((t + e) % 3, (17 * t + 41 * e + 1) % 128))
+                 for t in range(TABLES) for e in range(2)])
+    look(False)
+    assert model.inject == 0
+
+    # Half-written rows: descriptor 1 of every table now reaches rows + 2 and
+    # + 3. Row + 2 holds rule X in entry 0 and row + 3 rule Y in entry 1, and
+    # the other entry of each is never written.
+    for t in range(TABLES):
+        descriptor = Descriptor([ROW_BIT] + [0] * 7, 1, REVB_ROWS[t] + 2, 1, random_bits(rng, 47))
+        program.load(model, pack_descriptor(descriptor), 4, commit_word(KIND_DESCRIPTOR, t, address=1))
+    commit_rows([(t, row_bit, REVB_ROWS[t] + 2 + row_bit, None) for t in range(TABLES) for row_bit in (0, 1)])
+    for name in ("K0", "K2"):
+        for row_bit in (0, 1):
+            data = filler | keys[name] | 1 << DESCRIPTOR_BIT | row_bit << ROW_BIT
+            zero, clean = program.lookup_partly(model, data, REVB_PROFILE, rng.getrandbits(1))
+            base_results = model.lookup(data, REVB_PROFILE, revision="A")
+            wanted = (1, 0, 301 + row_bit) if name == "K0" else (0, 0, 0)
+            for t in range(TABLES):
+                assert (zero[t].hit, zero[t].error, zero[t].index, zero[t].pointer, zero[t].unknown) == (0, 1, 0, 0, 1)
+                assert (clean[t].hit, clean[t].error, clean[t].index) == wanted
+                assert (base_results[t].hit, base_results[t].error) == (clean[t].hit, 1)
+                assert (base_results[t].index, base_results[t].pointer) == (clean[t].index, clean[t].pointer)
+            flagged += sum(r.hit and r.error for r in base_results)
+    program.end_group()
+    print("revb_ecc: {} results that revision A reports as flagged hits".format(flagged))
+    return program
+
+
+L4_PROFILES = {"on": 10, "off": 11, "other": 12, "rewrite": 13}
+L4_ROWS = (30, 90, 150, 210)      # kind a, with kind b at + 1
+
+
+def revb_l4(base, rng):
+    """Key bytes 28 to 31 zeroed on a non-first fragment under profile bit 224.
+
+    Profiles on and off share a layout whose key bytes 28 to 31 come from
+    vector bytes 28 to 31, profile other takes key byte k from vector byte
+    32 + k, and each vector carries its L4 value in both places. Every table
+    reads those four key bytes in another order. Entry 0 of a row holds the
+    vector's L4 value and entry 1 zero, so the index tells whether the bytes
+    were zeroed and a partial zeroing misses. Kind a vectors read one row and
+    kind b, whose L4 value is the complement, the row beside it. Profile
+    rewrite has bit 224 clear in state 0 and set in state 1."""
+    del base
+    program = Program("revb_l4", 2, "B")
+    l4 = {"a": random_bits(rng, 32) | 1}
+    l4["b"] = ~l4["a"] & 0xFFFFFFFF
+    near = [ProfileByte(1, k) for k in range(32)]
+    far = [ProfileByte(1, 32 + k) for k in range(32)]
+    profiles = {"on": pack_profile(near, 0x00000001), "off": pack_profile(near, 0xFFFFFFFE),
+                "other": pack_profile(far, 0x80000001), "rewrite": pack_profile(far, 0x7FFFFFFE)}
+    rewritten = profiles["rewrite"] | 1 << 224
+
+    def vector(kind):
+        data = random_bits(rng, 512)
+        for low in (224, 480):
+            data = data & ~(0xFFFFFFFF << low) | l4[kind] << low
+        for low in (0, 256):
+            data = data & ~(1 << low) | (kind == "b") << low
+        return data
+
+    model = start(program)
+    for name, pid in sorted(L4_PROFILES.items(), key=lambda item: item[1]):
+        program.load(model, profiles[name], 8, commit_word(KIND_PROFILE, address=pid))
+    indexes = {}
+    for t in range(TABLES):
+        order = [28 + (j + t) % 4 for j in range(4)]
+        selects = order + [0] + [rng.randrange(1, 28) for _ in range(15)]
+        program.load(model, pack_config(SliceConfig(selects, [200] * 7)), 5, commit_word(KIND_CONFIG, t))
+        descriptor = Descriptor([32] + [rng.randrange(256) for _ in range(7)], 1, L4_ROWS[t], 1, random_bits(rng, 47))
+        program.load(model, pack_descriptor(descriptor), 4, commit_word(KIND_DESCRIPTOR, t, address=0))
+        for r, kind in enumerate("ab"):
+            value = sum(field(l4[kind], 8 * (byte - 28), 8) << (8 * j) for j, byte in enumerate(order))
+            for e, stored in enumerate((value, 0)):
+                index = 64 * t + 2 * r + e + 1
+                indexes[t, kind, e] = index
+                rule = Entry(stored, 0xFFFFFFFF, random_bits(rng, 16), index, 1)
+                program.load(model, entry_staging(rule), 12, commit_word(KIND_ENTRY, t, e, L4_ROWS[t] + r))
+    program.end_block()
+    states = [model, copy.deepcopy(model)]
+    states[1].profiles[L4_PROFILES["rewrite"]] = rewritten
+
+    seen = set()
+
+    def look(name, sideband, kind):
+        results = program.lookup(states, vector(kind), L4_PROFILES[name], sideband)
+        assert clean_results(results)
+        for state, state_results in enumerate(results):
+            word = rewritten if (name, state) == ("rewrite", 1) else profiles[name]
+            zeroed = sideband and field(word, 224, 1)
+            seen.add((name, sideband, field(word, 224, 1), kind))
+            for t, result in enumerate(state_results):
+                assert (result.hit, result.error, result.index) == (1, 0, indexes[t, kind, int(zeroed)])
+
+    # Group 0: the four combinations on each profile but rewrite, then the
+    # sideband toggling every cycle under profiles alternating every cycle.
+    # Halfway through each run of alternation the sideband skips a toggle,
+    # so it meets each profile at both levels.
+    for name in ("on", "off", "other"):
+        for sideband in (0, 1):
+            for kind in "ab":
+                look(name, sideband, kind)
+    for pair in (("on", "off"), ("on", "other"), ("other", "off")):
+        for n in range(16):
+            look(pair[n % 2], (n + (n >= 8)) % 2, "ab"[n // 2 % 2])
+    program.end_group()
+
+    # Group 1: profile rewrite before and after its bit 224 is rewritten.
+    for sideband in (1, 0, 1, 1):
+        for kind in "ab":
+            look("rewrite", sideband, kind)
+    look("on", 1, "a")
+    look("off", 1, "b")
+    program.end_group()
+
+    # Group 2: traffic while the rewrite is committed.
+    for n in range(24):
+        look(("rewrite", "on", "rewrite", "off")[n % 4], (n // 2 + n) % 2, "ab"[n // 3 % 2])
+    program.end_group()
+
+    # Blocks 1 to 3: bit 224 of profile rewrite set, cleared, and set again
+    # while lookups run.
+    for word, control in ((rewritten, 0), (profiles["rewrite"], 0), (rewritten, CTRL_ADVANCE)):
+        program.load(model, word, 8, commit_word(KIND_PROFILE, address=L4_PROFILES["rewrite"]), control)
+        program.end_block()
+    assert model.profiles[L4_PROFILES["rewrite"]] == rewritten
+    assert {(sideband, bit) for _, sideband, bit, _ in seen} == {(0, 0), (0, 1), (1, 0), (1, 1)}
+    changed = sum(results[0] != states[0].lookup(d, p, s, revision="A") or
+                  results[1] != states[1].lookup(d, p, s, revision="A")
+                  for results, (d, p, s, _) in zip(program.expected, program.lookups))
+    print("revb_l4: {} of {} lookups answer otherwise in revision A".format(changed, len(program.lookups)))
+    return program
+
+
 def main():
     os.makedirs(OUTPUT, exist_ok=True)
     names = sys.argv[1:]
     base = Base(random.Random(SEED))
     runs = (workload, rewrite, clk_reset, ring_reset, ordering, errors, registers, ecc_sweep, ecc_mask, keys, scan,
-            entry_reset)
+            entry_reset, revb_ecc, revb_l4)
     for run in runs:
         if names and run.__name__ not in names:
             continue

@@ -3,8 +3,8 @@ import random
 from model.atcam_model import (
     ADDR_COMMIT, ADDR_ECC_INJECT, ADDR_ID, ADDR_STAGE, ADDR_STATUS, AtcamModel, Descriptor, Entry, ID_VALUE,
     KIND_CONFIG, KIND_DESCRIPTOR, KIND_ENTRY, KIND_PROFILE, OP_READ, OP_WRITE, ProfileByte, SliceConfig,
-    STATUS_ERROR, STATUS_OK, commit_word, decode, encode, entry_staging, field, first_lookup_taken, pack_config,
-    pack_descriptor, pack_profile, request_packet, stage_words, syndrome_of, INVERTED_CHECKS)
+    STATUS_ERROR, STATUS_OK, build_key, commit_word, decode, encode, entry_staging, field, first_lookup_taken,
+    pack_config, pack_descriptor, pack_profile, request_packet, stage_words, syndrome_of, INVERTED_CHECKS)
 
 
 def access(model, opcode, address, data=0):
@@ -97,6 +97,78 @@ def check_lookup():
     assert (result.hit, result.error, result.unknown) == (0, 1, 1)
 
 
+def check_revision_b():
+    # Key bytes 28 to 31 from vector bytes 40 to 43, the rest from bytes 0 to 27.
+    key_bytes = [ProfileByte(1, k) for k in range(28)] + [ProfileByte(1, 40 + k) for k in range(4)]
+    data = 0x0BADCAFE << (8 * 40) | 0x1234 << 8
+    layout = pack_profile(key_bytes)
+    l4 = 0x0BADCAFE << 224
+    for reserved, sideband, zeroed in ((0, 0, 0), (0, 1, 0), (1, 0, 0), (1, 1, 1), (0xFFFFFFFE, 1, 0),
+                                       (0xFFFFFFFF, 1, 1)):
+        profile_word = layout | reserved << 224
+        assert build_key(profile_word, data, sideband) == l4 | 0x1234 << 8
+        assert build_key(profile_word, data, sideband, "B") == (0 if zeroed else l4) | 0x1234 << 8
+
+    # Table 0 reads key bytes 28 to 31 as slice key bytes 0 to 3 and one row
+    # through descriptor 0. Entry 0 wants the vector's L4 bytes, entry 1 zero.
+    model = AtcamModel("B")
+    assert load(model, layout | 1 << 224, 8, commit_word(KIND_PROFILE, address=9)) == STATUS_OK
+    assert load(model, layout, 8, commit_word(KIND_PROFILE, address=10)) == STATUS_OK
+    config = SliceConfig([28, 29, 30, 31] + [0] * 16, [200] * 7)
+    assert load(model, pack_config(config), 5, commit_word(KIND_CONFIG)) == STATUS_OK
+    descriptor = Descriptor([0] * 8, 0, 33, 1, 0)
+    assert load(model, pack_descriptor(descriptor), 4, commit_word(KIND_DESCRIPTOR)) == STATUS_OK
+    full = Entry(0x0BADCAFE, 0xFFFFFFFF, 0xAAAA, 17, 1)
+    zero = Entry(0, 0xFFFFFFFF, 0x5555, 18, 1)
+    for e, entry in enumerate((full, zero)):
+        assert load(model, entry_staging(entry), 12, commit_word(KIND_ENTRY, entry=e, address=33)) == STATUS_OK
+    for profile_id, sideband, index in ((9, 0, 17), (9, 1, 18), (10, 0, 17), (10, 1, 17)):
+        result = model.lookup(data, profile_id, sideband)[0]
+        assert (result.hit, result.error, result.index) == (1, 0, index)
+        assert model.lookup(data, profile_id, sideband, revision="A")[0].index == 17
+
+    # A double error anywhere in the row turns every hit into a miss with
+    # error, also with the other entry clean and matching. A single error is
+    # corrected and not reported.
+    matching = zero._replace(value=0x0BADCAFE)
+    assert load(model, entry_staging(matching), 12, commit_word(KIND_ENTRY, entry=1, address=33)) == STATUS_OK
+    single = 1 << 7 | 3
+    double = (1 << 7 | 0) << 8 | 1 << 7 | 2
+    for memory in range(6):
+        entry, group = divmod(memory, 3)
+        source = (full, matching)[entry]
+        for positions, error in ((single, 0), (double, 1)):
+            write(model, ADDR_ECC_INJECT, group << 16 | positions)
+            assert load(model, entry_staging(source), 12, commit_word(KIND_ENTRY, entry=entry, address=33)) == STATUS_OK
+            result = model.lookup(data, 10, 0)[0]
+            expected = (0, 1, 0, 0) if error else (1, 0, 17, 0xAAAA)
+            assert (result.hit, result.error, result.index, result.pointer) == expected
+            flagged = model.lookup(data, 10, 0, revision="A")[0]
+            assert (flagged.hit, flagged.error) == (1, error)
+        assert load(model, entry_staging(source), 12, commit_word(KIND_ENTRY, entry=entry, address=33)) == STATUS_OK
+
+    # An invalid descriptor still misses without error, and an unwritten row
+    # reads as an uncorrectable miss.
+    invalid = descriptor._replace(valid=0)
+    assert load(model, pack_descriptor(invalid), 4, commit_word(KIND_DESCRIPTOR)) == STATUS_OK
+    result = model.lookup(data, 10, 0)[0]
+    assert (result.hit, result.error, result.index, result.pointer) == (0, 0, 0, 0)
+    unwritten = descriptor._replace(base=34)
+    assert load(model, pack_descriptor(unwritten), 4, commit_word(KIND_DESCRIPTOR)) == STATUS_OK
+    result = model.lookup(data, 10, 0)[0]
+    assert (result.hit, result.error, result.index, result.pointer, result.unknown) == (0, 1, 0, 0, 1)
+
+    # Row 35 has entry 0 written and entry 1 never written. Revision A reports
+    # entry 0's hit beside the error, revision B a miss with error.
+    assert load(model, entry_staging(full), 12, commit_word(KIND_ENTRY, entry=0, address=35)) == STATUS_OK
+    half_written = descriptor._replace(base=35)
+    assert load(model, pack_descriptor(half_written), 4, commit_word(KIND_DESCRIPTOR)) == STATUS_OK
+    result = model.lookup(data, 10, 0)[0]
+    assert (result.hit, result.error, result.index, result.pointer, result.unknown) == (0, 1, 0, 0, 1)
+    flagged = model.lookup(data, 10, 0, revision="A")[0]
+    assert (flagged.hit, flagged.error, flagged.index, flagged.pointer, flagged.unknown) == (1, 1, 17, 0xAAAA, 1)
+
+
 def check_ring():
     model = AtcamModel()
     assert access(model, OP_READ, ADDR_ID) == (STATUS_OK, ID_VALUE)
@@ -162,6 +234,7 @@ def check_reset_timing():
 def main():
     check_secded()
     check_lookup()
+    check_revision_b()
     check_ring()
     check_reset_timing()
     print("model self-test passed")

@@ -1,4 +1,5 @@
 set session_top [lindex [split [lindex $::env(FLAT_LEVELS) 0] =] 0]
+set pending_suffix [expr {[info exists ::env(PENDING_SUFFIX)] ? $::env(PENDING_SUFFIX) : ""}]
 
 if {[catch {
 
@@ -94,8 +95,8 @@ if {$corner ne "SS"} {
   exit 0
 }
 set failed 0
-foreach {key misses limit} [list $top-clock-insertion $insertion_misses "insertion at most $insertion_limit ps" \
-                                 $top-clock-skew $skew_misses "skew at most $skew_limit ps"] {
+foreach {key misses limit} [list $top$pending_suffix-clock-insertion $insertion_misses "insertion at most $insertion_limit ps" \
+                                 $top$pending_suffix-clock-skew $skew_misses "skew at most $skew_limit ps"] {
   if {[llength $misses]} {
     exec python3 $::env(ROOT)/scripts/pending_row.py set $key \
       "[join $misses {; }] at SS against $limit (own script clock_skew.tcl)"
@@ -113,7 +114,7 @@ puts "CLOCK INSERTION AND SKEW MET"
 } message]} {
   puts "Error: $message"
   if {$::env(FLAT_CORNER) eq "SS"} {
-    foreach key [list $session_top-clock-insertion $session_top-clock-skew] {
+    foreach key [list $session_top$pending_suffix-clock-insertion $session_top$pending_suffix-clock-skew] {
       exec python3 $::env(ROOT)/scripts/pending_row.py set $key "not run: [lindex [split $message \n] 0] (own script clock_skew.tcl)"
     }
   }

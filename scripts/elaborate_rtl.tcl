@@ -1,6 +1,6 @@
 yosys -import
 
-set root $::env(ROOT)
+set root [expr {[info exists ::env(RTL_ROOT)] ? $::env(RTL_ROOT) : $::env(ROOT)}]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # BLACK BOXES

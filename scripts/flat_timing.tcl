@@ -3,8 +3,9 @@
 # port paths (io).
 set session_top [lindex [split [lindex $::env(FLAT_LEVELS) 0] =] 0]
 set checks [dict get {SS {setup max hold min} FF {hold min}} $::env(FLAT_CORNER)]
+set pending_suffix [expr {[info exists ::env(PENDING_SUFFIX)] ? $::env(PENDING_SUFFIX) : ""}]
 proc key {family check} {
-  return $::session_top-$family-$check-[string tolower $::env(FLAT_CORNER)]-$::env(FLAT_MODE)
+  return $::session_top$::pending_suffix-$family-$check-[string tolower $::env(FLAT_CORNER)]-$::env(FLAT_MODE)
 }
 
 if {[catch {

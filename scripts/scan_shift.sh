@@ -4,7 +4,7 @@ level=$1
 out=$2
 models=$3
 shift 3
-key=$level-scan-shift
+key=$level${PENDING_SUFFIX:-}-scan-shift
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 fail() {

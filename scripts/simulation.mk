@@ -2,13 +2,18 @@
 # Scan shift through every chain, and the four-state reset run, on the final
 # netlists of a whole sign-off run. A level's run folder can be pointed
 # elsewhere, e.g. lookup_slice_SIGNOFF=build/signoff/lookup_slice.route.
+# LEVEL_SUFFIX (_revb) runs on the revision B runs and RTL and suffixes the
+# pending keys.
 SIGNOFF_DIR ?= $(BUILD)/signoff
-SIM_DIR ?= $(BUILD)/simulation
+LEVEL_SUFFIX ?=
+SIM_DIR ?= $(BUILD)/simulation$(LEVEL_SUFFIX)
 SIM_LEVELS := lookup_slice key_builder atcam_top
+RTL_ROOT ?= $(if $(LEVEL_SUFFIX),$(BUILD)/eco/revb,$(ROOT))
+export PENDING_SUFFIX = $(LEVEL_SUFFIX)
 
-lookup_slice_SIGNOFF ?= $(SIGNOFF_DIR)/lookup_slice
-key_builder_SIGNOFF ?= $(SIGNOFF_DIR)/key_builder
-atcam_top_SIGNOFF ?= $(SIGNOFF_DIR)/atcam_top
+lookup_slice_SIGNOFF ?= $(SIGNOFF_DIR)/lookup_slice$(LEVEL_SUFFIX)
+key_builder_SIGNOFF ?= $(SIGNOFF_DIR)/key_builder$(LEVEL_SUFFIX)
+atcam_top_SIGNOFF ?= $(SIGNOFF_DIR)/atcam_top$(LEVEL_SUFFIX)
 
 # The top links its partitions' own final netlists.
 lookup_slice_NETLISTS = $(lookup_slice_SIGNOFF)/layout/final.v
@@ -49,13 +54,13 @@ reset-x:
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; exit $$status
 
-$(SIM_DIR)/reset_x/rtl/atcam_top.v: $(wildcard $(ROOT)/rtl/*/*.sv) $(ROOT)/scripts/elaborate_rtl.tcl
+$(SIM_DIR)/reset_x/rtl/atcam_top.v: $(wildcard $(RTL_ROOT)/rtl/*/*.sv) $(ROOT)/scripts/elaborate_rtl.tcl
 	@mkdir -p $(@D)
-	ROOT=$(ROOT) OUT=$@ yosys -q -l $(@D)/elaborate.log -c $(ROOT)/scripts/elaborate_rtl.tcl > /dev/null \
-	  || { $(ROOT)/scripts/pending_row.py set atcam_top-rtl-reset-x "not run, Yosys stopped on the RTL"; exit 1; }
+	ROOT=$(ROOT) RTL_ROOT=$(RTL_ROOT) OUT=$@ yosys -q -l $(@D)/elaborate.log -c $(ROOT)/scripts/elaborate_rtl.tcl > /dev/null \
+	  || { $(ROOT)/scripts/pending_row.py set atcam_top$(LEVEL_SUFFIX)-rtl-reset-x "not run, Yosys stopped on the RTL"; exit 1; }
 
 reset-x-rtl: $(SIM_DIR)/reset_x/rtl/atcam_top.v $(SIM_MODELS)
-	$(ROOT)/scripts/reset_x.sh atcam_top-rtl-reset-x atcam_top $(SIM_DIR)/reset_x/rtl $(SIM_DIR)/models $<
+	$(ROOT)/scripts/reset_x.sh atcam_top$(LEVEL_SUFFIX)-rtl-reset-x atcam_top $(SIM_DIR)/reset_x/rtl $(SIM_DIR)/models $<
 
 $(addprefix reset-x-,$(SIM_LEVELS)): reset-x-%: $(SIM_MODELS)
-	$(ROOT)/scripts/reset_x.sh $*-reset-x $* $(SIM_DIR)/reset_x/$* $(SIM_DIR)/models $($*_NETLISTS)
+	$(ROOT)/scripts/reset_x.sh $*$(LEVEL_SUFFIX)-reset-x $* $(SIM_DIR)/reset_x/$* $(SIM_DIR)/models $($*_NETLISTS)

@@ -1,11 +1,13 @@
 # FLAT TIMING
 # FLAT_LEVELS lists LEVEL=DIR pairs, the top first, where DIR holds a level's
 # whole sign-off run. Setting it times another top or other sign-off outputs.
+# LEVEL_SUFFIX (_revb) times the revision B runs and suffixes the pending keys.
 SIGNOFF_DIR ?= $(BUILD)/signoff
-FLAT_LEVELS ?= atcam_top=$(SIGNOFF_DIR)/atcam_top key_builder=$(SIGNOFF_DIR)/key_builder \
-	lookup_slice=$(SIGNOFF_DIR)/lookup_slice
+LEVEL_SUFFIX ?=
+FLAT_LEVELS ?= atcam_top=$(SIGNOFF_DIR)/atcam_top$(LEVEL_SUFFIX) key_builder=$(SIGNOFF_DIR)/key_builder$(LEVEL_SUFFIX) \
+	lookup_slice=$(SIGNOFF_DIR)/lookup_slice$(LEVEL_SUFFIX)
 FLAT_TOP = $(firstword $(subst =, ,$(firstword $(FLAT_LEVELS))))
-FLAT_DIR ?= $(BUILD)/checks/$(FLAT_TOP)
+FLAT_DIR ?= $(BUILD)/checks/$(FLAT_TOP)$(LEVEL_SUFFIX)
 FLAT_SDC_DIR ?= $(ROOT)/constraints
 STA_EXE ?= sta
 
@@ -27,7 +29,7 @@ clock-skew:
 
 # flat_session SCRIPT MODE CORNER
 flat_session = mkdir -p $(FLAT_DIR)/$(1)/$(2)_$(3) && \
-	FLAT_CORNER=$(3) FLAT_MODE=$(2) FLAT_OUT=$(FLAT_DIR)/$(1)/$(2)_$(3) FLAT_LEVELS='$(FLAT_LEVELS)' \
+	FLAT_CORNER=$(3) FLAT_MODE=$(2) FLAT_OUT=$(FLAT_DIR)/$(1)/$(2)_$(3) FLAT_LEVELS='$(FLAT_LEVELS)' PENDING_SUFFIX=$(LEVEL_SUFFIX) \
 	FLAT_SDC=$(FLAT_SDC_DIR)/$(FLAT_TOP).$(2).sdc \
 	INSERTION_LIMIT=$(INSERTION_LIMIT_PS) SKEW_LIMIT=$(SKEW_LIMIT_PS) \
 	$(STA_EXE) -no_init -no_splash -exit $(ROOT)/scripts/$(1).tcl > $(FLAT_DIR)/$(1)/$(2)_$(3)/sta.log 2>&1; \

@@ -1,4 +1,4 @@
-include = "signoff/key_builder.limits.toml"
+include = ["signoff/key_builder.limits.toml", "signoff/key_builder.common.toml"]
 design = "designs/key_builder.json"
 
 # The routed database of a flow variant, base unless -D variant=NAME.
@@ -10,82 +10,11 @@ synth = "build/flow/key_builder/results/asap7/key_builder/$variant/1_2_yosys.v"
 odb = "build/flow/key_builder/results/asap7/key_builder/$variant/6_final.odb"
 gds = "build/flow/key_builder/results/asap7/key_builder/$variant/6_final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/key_builder.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/key_builder.shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["sim/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["sim/fakeram7_64x256.sv"]
-
-# PORT BUDGETS
-# Derived from the top's timing in the constraints note; each counts from the
-# partition's mean register clock arrival.
-[[timing.port]]
-name = "lfv_*"
-modes = ["func"]
-input_ns = [0.0, 0.40]
-
-[[timing.port]]
-name = "key_*"
-modes = ["func"]
-output_ns = [0.0, 0.45]
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.49]
-
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 0.49]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
-
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
-
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"
 names = ["lfv_sideband"]
 reason = "the sideband bit is read only by the late change that zeroes the L4 ports of a non-first fragment"
-
-# SCAN
-# The flow swaps every register for a scan flop after the floorplan and
-# stitches the chains after global placement, so the RTL and the synthesized
-# netlist read scan_in as unused and tie scan_out low.
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement"
 
 # PARTITION BENCH
 # The top's bench holds cfg_valid only until cfg_done and never through a

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source [file dirname [info script]]/eco_route.tcl
+source [file dirname [info script]]/eco_edit.tcl
 
 # Hold repair on the routed database with one corner loaded, as sign-off
 # times it. A session that holds both corners takes the neighbors' edge from
@@ -50,7 +51,10 @@ if {$corner eq "slow"} {
   repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer"
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_PASS_MARGIN) -max_buffer_percent 20
-detailed_placement
+# Only the new buffers move. A free legalization shifted 3,217 cells in the
+# key builder, and routing again the 3,313 nets on them had not ended after
+# 40 minutes. A late change is held to 1% of cells moved as well.
+eco_legalize $before 20
 eco_reroute $before $::env(REPORTS_DIR)/eco_hold_${corner}_drc.rpt
 
 # New wires are not extracted here, so these figures are a first reading.

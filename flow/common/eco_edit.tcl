@@ -1,0 +1,143 @@
+# FUNCTIONAL ECO HELPERS
+# Cells are made at the top of the hierarchy on flat nets, as the flow's own
+# repair buffers are, and are placed beside the pin that they serve before a
+# legalization in which every other cell is locked.
+
+proc eco_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 960 "no instance $name"
+  }
+  return $inst
+}
+
+proc eco_pin {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 961 "[$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+proc eco_pin_net {inst pin} {
+  set net [[eco_pin $inst $pin] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 962 "[$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc eco_new_net {name} {
+  set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} {
+    utl::error FLW 963 "net $name exists already"
+  }
+  return [odb::dbNet_create $block $name]
+}
+
+# eco_cell NAME MASTER NEAR CONNECTIONS: CONNECTIONS is a list of pin and net
+# pairs. The cell starts on NEAR, an instance's origin or a point in DBU.
+proc eco_cell {name master_name near connections} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 964 "no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 965 "cannot make $name"
+  }
+  if {[llength $near] == 2} {
+    $inst setLocation {*}$near
+  } else {
+    $inst setLocation {*}[$near getLocation]
+  }
+  $inst setPlacementStatus PLACED
+  foreach {pin net} $connections {
+    [eco_pin $inst $pin] connect $net
+  }
+  lappend ::eco_new_cells $inst
+  return $inst
+}
+
+# The pin is moved from its net onto another.
+proc eco_reconnect {inst pin net} {
+  set iterm [eco_pin $inst $pin]
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# SCAN CHAIN
+# A new scan flop goes into the chain right after NEIGHBOR, a flop of its own
+# clock leaf: it takes NEIGHBOR's output as scan input and hands its own to
+# the scan input that NEIGHBOR fed.
+proc eco_chain_after {flop neighbor} {
+  set neighbor_out [eco_pin_net $neighbor QN]
+  set next ""
+  foreach iterm [$neighbor_out getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set next [$iterm getInst]
+    }
+  }
+  if {$next eq ""} {
+    utl::error FLW 966 "[$neighbor getName] ends its chain"
+  }
+  [eco_pin $flop SI] connect $neighbor_out
+  eco_reconnect $next SI [eco_pin_net $flop QN]
+  puts "Scan: [$flop getName] between [$neighbor getName] and [$next getName]"
+}
+
+# The nearest scan flop to a point among those whose names match a pattern.
+proc eco_nearest {pattern x y} {
+  set best ""
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 967 "no instance matches $pattern"
+  }
+  return $best
+}
+
+# LEGALIZATION
+# Only cells that the base did not have move: every base instance is locked
+# around the detailed placement and given back its status after it.
+proc eco_legalize {before reach} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement $reach
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Setup slack of the worst path into each of PINS, and the least of them.
+proc eco_worst_setup {pins} {
+  set worst ""
+  foreach pin $pins {
+    set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$path eq ""} {
+      utl::error FLW 968 "no setup path to [get_full_name $pin]"
+    }
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
