@@ -294,3 +294,100 @@ rules.
        The sign-off command draws that power at one node of each pin, at the
        instance's centre, so the project's own check spreads it over the pins.
      - Run: atcam_top_route, sign-off item ir and ``make ir-partitions``
+
+Review of the late changes
+--------------------------
+
+The plan of both late changes (nets, stage, new flops with their clock leaves
+and chains, and the slack that each spends) was reviewed the same way, against
+the requirements and the plan alone, with timing read on the rebuilt revision
+A databases. For the slice change, a descriptor with valid clear, errors on
+alternate cycles, reset, writes in flight, scan mode and the path of res_error
+itself were found sound, and so was its netlist edit (+321 ps at SS into the
+result register). For the key builder change, the alignment through edges 0 to
+2 under back-to-back alternating profiles, idle cycles and a reset, the read of
+bit 224 against profile writes, scan mode and the write path of bit 224 were
+found sound, as were the chain lengths (at most 512 of 1,000), the cell counts
+and the renamed registers in equivalence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - lfv_sideband is unread in revision A, so the key builder's view has no
+       hold check on that pin and the top's hold repair padded the other 519
+       vector inputs but not this one. In revision B the pin reaches a flop
+       with the same FF hold need, and the plan left the top untouched.
+     - serious
+     - The top's revision B runs the ECO stage's hold passes (FF, then SS)
+       with the revision B views, and may add buffers within the 300-cell
+       bound.
+     - Run: atcam_top_revb sign-off, hold at FF; flat timing over the
+       revision B hierarchy
+   * - R26
+     - The plan added no hold cells for the new flops. Before repair the key
+       builder's FF hold was -28.3 ps on 3,018 endpoints, mostly vector input
+       registers, and every lfv_data path to its register still carries two
+       to four hold buffers. The sideband stages are in the same class.
+     - moderate
+     - Each script is followed by the ECO stage's hold passes, one corner
+       each, which move only new cells, and their buffers count against the
+       300-cell bound.
+     - Run: key_builder_revb sign-off, hold at FF in func and shift modes
+   * - R27
+     - SDFH has only QN. A new flop fed from another's QN holds the inverse of
+       its RTL register, which fails equivalence register by register, and a
+       keep term taken as NAND2 of two QN nets computes sideband or bit 224,
+       zeroing the L4 bytes of every first fragment.
+     - moderate
+     - An inverter gives each new flop's true value to the logic after it.
+     - Run: key_builder_revb equivalence; bench on the netlist, all four
+       combinations of sideband and bit 224
+   * - R28
+     - A row with entry 0 written and entry 1 never written. An unwritten
+       word decodes as uncorrectable by design, so revision A returns entry
+       0's hit with error set, and revision B returns a miss for every key
+       that reaches the row, the normal state of a table being filled.
+     - moderate
+     - The interface requires every entry of every row that a valid
+       descriptor can reach to be written, with valid 0 where unused, before
+       lookups reach it. The specification states revision B's result.
+     - Bench: revb_ecc, half-written rows (16 lookups, miss with error on
+       revision B); model self-test for revision A's flagged hit
+   * - R29
+     - The keep term of the key builder change drove 32 AND gates across a
+       42 x 25 um box, and a small NAND2 there slews past the limit at SS. An
+       AND2 on the 32 crossbar paths costs 35 to 43 ps at SS, not 15 to 20,
+       against +65 ps of slack.
+     - note
+     - The change clears the enables of key bytes 28 to 31 (profile bits 202,
+       209, 216 and 223) at the profile register's inputs, behind the profile
+       memory's read: two flops and five gates instead of four flops and 33.
+     - Run: key_builder_revb, slack into the four enable bits before and
+       after the script
+   * - R30
+     - Routing a changed net again rips its whole wire, so a new flop on a
+       clock leaf reroutes that leaf, and a free legalization moved cells
+       by up to 3.3 um, with no count of moved cells against the 1% bound.
+     - note
+     - Every base cell is locked while new cells are legalized, within
+       20 um. [frozen] keeps ports, pins, pin order, outline and the clock
+       tree, with the new flops listed as its only new sinks, and goals
+       bound cells added and resized (300) and cells moved (1%).
+     - Run: each revision B sign-off, items frozen and goals
+   * - R31
+     - The base bench writes bit 224 in profiles 22 and 63 to check that
+       revision A ignores reserved bits. A configuration that works on
+       revision A this way zeroes L4 bytes on revision B once the parser
+       drives the sideband.
+     - note
+     - The interface requires reserved bits to be written 0 unless the
+       revision B rule is wanted, and lfv_sideband to be 0 except on a
+       non-first fragment.
+     - The interface rule; the reserved-bit runs of both benches

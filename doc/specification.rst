@@ -1048,7 +1048,10 @@ Verification
 Revision B is checked as revision A is, and in addition:
 
 - equivalence of the edited netlist against the netlist resynthesized from the
-  patched RTL
+  patched RTL. That netlist takes the changed module from the synthesis of the
+  patched copy and every other module from revision A's synthesis of the same
+  RTL, because Yosys mapped the unchanged SEC-DED decoders of the copy to other
+  XOR trees, and the proof then left their 128-input parity bits undecided
 - the bench on the patched RTL and on the netlist, with the revision B tests
   of both changes and ten of the twelve revision A runs, checked against
   revision B's results. The sign-off command takes at most twelve runs, so

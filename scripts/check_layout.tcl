@@ -43,7 +43,7 @@ proc finish {} {
   global items level root
   set failed 0
   dict for {item faults} $items {
-    set key $level-layout-$item
+    set key $level[expr {[info exists ::env(PENDING_SUFFIX)] ? $::env(PENDING_SUFFIX) : ""}]-layout-$item
     if {[llength $faults]} {
       incr failed
       exec python3 [file join $root scripts pending_row.py] set $key [join $faults "; "]
@@ -413,32 +413,37 @@ result layers [expr {[llength $missing] == 0}] \
   "supply straps on [join [lsort [dict keys $supply_layers]] {, }], expected on [join $mesh {, }][expr {[llength $missing] ? ", none on $missing" : ""}]"
 
 # SLVT SHARE
-# Logic cells of the level itself, since a partition is counted in its own
-# run. Taps, fill and decaps are left out because the flow places them in
-# whatever rows are free, so their number follows the free area and would
-# dilute the share. Their SLVT count is reported beside it.
-set logic 0
-set logic_slvt 0
-set physical 0
-set physical_slvt 0
+# Every cell of the level itself with transistors counts, decaps included,
+# since they leak like logic. A partition is counted in its own run. Fill and
+# tap cells are left out: FILLER*, FILLERxp5* and TAPCELL* have no devices in
+# the kit's netlists, and their number only follows the free row area.
+set counted 0
+set counted_slvt 0
+set decaps 0
+set empty 0
+set empty_slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     continue
   }
-  set slvt [string match *_ASAP7_75t_SL [$master getName]]
-  if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
-    incr logic
-    incr logic_slvt $slvt
-  } else {
-    incr physical
-    incr physical_slvt $slvt
+  set name [$master getName]
+  set slvt [string match *_ASAP7_75t_SL $name]
+  if {[regexp {^(FILLER|TAPCELL)} $name]} {
+    incr empty
+    incr empty_slvt $slvt
+    continue
+  }
+  incr counted
+  incr counted_slvt $slvt
+  if {[string match DECAP* $name]} {
+    incr decaps
   }
 }
-set share [expr {$logic ? 100.0 * $logic_slvt / $logic : 100.0}]
-result slvt [expr {$logic > 0 && $share <= $slvt_limit}] \
-  [format "%.2f%% SLVT (%d of %d cells), at most %.0f%%" $share $logic_slvt $logic $slvt_limit]
-puts [format "INFO slvt: %d taps, fill and decaps, %d of them SLVT, %.2f%% SLVT over all cells" $physical $physical_slvt \
-  [expr {100.0 * ($logic_slvt + $physical_slvt) / max(1, $logic + $physical)}]]
+set share [expr {$counted ? 100.0 * $counted_slvt / $counted : 100.0}]
+result slvt [expr {$counted > 0 && $share <= $slvt_limit}] \
+  [format "%.2f%% SLVT (%d of %d cells, %d of them decaps), at most %.0f%%" $share $counted_slvt $counted $decaps \
+    $slvt_limit]
+puts [format "INFO slvt: %d fill and tap cells left out, %d of them SLVT" $empty $empty_slvt]
 
 finish

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Runs every CI check, three groups side by side, and prints one closing count.
+# Runs every CI check, four groups side by side, and prints one closing count.
 # Each check's log is in build/ci/<name>.log.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -65,9 +65,19 @@ synthesis_group() {
       -j 2 --out "$CI_DIR/signoff/atcam_top.early"
 }
 
+# REVISION B: the patched copy, then lock, design and bench of each level
+revision_b_group() {
+  check eco-rtl make eco-rtl || return
+  for level in atcam_top lookup_slice key_builder; do
+    check "bench-${level}_revb" signoff_run "bench-${level}_revb" signoff/${level}_revb.toml \
+      --only lock,design,bench -j 2 --out "$CI_DIR/signoff/${level}_revb.bench"
+  done
+}
+
 function_group &
 flow_group &
 synthesis_group &
+revision_b_group &
 wait
 
 passed=0

@@ -31,9 +31,16 @@ eco-rtl:
 	mv $(ECO_DIR).new $(ECO_DIR)
 
 # REVISION B SYNTHESIS
-# The patched copy is synthesized into flow variant revb. Its netlist is the
-# reference that the edited routed database is proved equivalent to.
+# The patched copy is synthesized into flow variant revb. Yosys mapped the
+# copy's unchanged SEC-DED decoders to other XOR trees than revision A's
+# synthesis of the same RTL had, and equivalence then left the six 128-input
+# parity bits undecided against the layout. The reference netlist therefore
+# takes the level's own module, the only one that a patch changes, from this
+# synthesis and every other module from revision A's.
 .PHONY: lookup_slice-revb-synth key_builder-revb-synth
 
 lookup_slice-revb-synth key_builder-revb-synth: %-revb-synth: eco-rtl
 	$(MAKE) --no-print-directory $*-synth FLOW_VARIANT=$(ECO_REVISION) SOURCE_ROOT=$(ECO_DIR)
+	python3 $(ROOT)/scripts/splice_netlist.py $(BUILD)/flow/$*/results/asap7/$*/base/1_2_yosys.v \
+	  $(BUILD)/flow/$*/results/asap7/$*/$(ECO_REVISION)/1_2_yosys.v \
+	  $(BUILD)/flow/$*/results/asap7/$*/$(ECO_REVISION)/1_2_yosys_spliced.v $*

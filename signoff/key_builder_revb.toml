@@ -2,7 +2,7 @@ include = ["signoff/key_builder.limits.toml", "signoff/key_builder.common.toml"]
 design = "designs/key_builder_revb.json"
 
 [files]
-synth = "build/flow/key_builder/results/asap7/key_builder/revb/1_2_yosys.v"
+synth = "build/flow/key_builder/results/asap7/key_builder/revb/1_2_yosys_spliced.v"
 odb = "build/flow/key_builder/results/asap7/key_builder/revb/6_final.odb"
 gds = "build/flow/key_builder/results/asap7/key_builder/revb/6_final.gds"
 

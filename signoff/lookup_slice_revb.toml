@@ -2,7 +2,7 @@ include = ["signoff/lookup_slice.limits.toml", "signoff/lookup_slice.common.toml
 design = "designs/lookup_slice_revb.json"
 
 [files]
-synth = "build/flow/lookup_slice/results/asap7/lookup_slice/revb/1_2_yosys.v"
+synth = "build/flow/lookup_slice/results/asap7/lookup_slice/revb/1_2_yosys_spliced.v"
 odb = "build/flow/lookup_slice/results/asap7/lookup_slice/revb/6_final.odb"
 gds = "build/flow/lookup_slice/results/asap7/lookup_slice/revb/6_final.gds"
 
