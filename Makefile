@@ -73,6 +73,8 @@ signoff-partitions-revb:
 	$(MAKE) --no-print-directory key_builder-revb
 
 # Two configurations at a time, each with SIGNOFF_JOBS tools at once.
+# SIGNOFF_RECORD=--record writes each run's figures into runs/signoff.csv.
+SIGNOFF_RECORD ?=
 signoff-run:
 	@status=0; \
 	$(call side_by_side,signoff-run-lookup_slice signoff-run-key_builder) || status=1; \
@@ -82,7 +84,7 @@ signoff-run:
 
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$*
 
 signoff-checks:
 	@status=0; for check in $(SIGNOFF_CHECKS); do \

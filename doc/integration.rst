@@ -321,11 +321,22 @@ with the same limits.
 
 Revision B is made by scripts on the routed revision A databases of the
 lookup slice and the key builder (specification, Late changes). The slice
-gains 27 to 30 cells and no flop. The key builder gains 33 gates and four scan
-flops, which join its chains 0 to 3, so those chains grow by four flops at
-most. The top's own logic is the same in both revisions, and its revision B
-holds the revision B partitions. The L4 change is off for every profile that
-leaves bit 224 at 0, and software sets the bit over the ring (review R6).
+gains one inverter and 26 AND2 gates and no flop. The key builder gains two
+scan flops, one in each of two of its chains, with a port buffer on
+lfv_sideband, two inverters, a NAND2 and four AND2 gates. The hold passes that
+follow each script add their own buffers. The top's own logic is the same in
+both revisions, and its revision B holds the revision B partitions and runs
+its hold passes again against their views.
+
+Revision B asks two things of software and the parser that revision A does
+not.
+
+- An unwritten entry decodes as uncorrectable, so every entry of every row
+  that a valid descriptor can reach must be written, with valid 0 where the
+  entry is unused. Otherwise the row reads as a miss with error.
+- Reserved profile bits must be written 0 unless the L4 rule is wanted, and
+  lfv_sideband must be 0 except on a non-first fragment. Software sets bit 224
+  over the ring (review R6).
 
 Revision B has no timing, power or IR figures yet. They come from its sign-off
 runs (lookup_slice_revb, key_builder_revb and atcam_top_revb), and are not

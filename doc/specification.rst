@@ -1029,7 +1029,7 @@ the profile register take their read data bit and not zero_l4.
 
 In the netlist the two flops are scan flops, each on the clock-gate leaf of
 the stage that it joins and of the same master as a register beside it. Each
-is inserted into the scan chain of that register, right after it, so two
+is inserted into the scan chain of that register, right ahead of it, so two
 chains grow by one flop each. SDFH has only QN, so an inverter gives each
 flop's true value to the logic after it, and each register holds the value
 that its RTL names. lfv_sideband gets a port buffer like every other input.

@@ -68,23 +68,14 @@ proc eco_reconnect {inst pin net} {
 }
 
 # SCAN CHAIN
-# A new scan flop goes into the chain right after NEIGHBOR, a flop of its own
-# clock leaf: it takes NEIGHBOR's output as scan input and hands its own to
-# the scan input that NEIGHBOR fed.
-proc eco_chain_after {flop neighbor} {
-  set neighbor_out [eco_pin_net $neighbor QN]
-  set next ""
-  foreach iterm [$neighbor_out getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      set next [$iterm getInst]
-    }
-  }
-  if {$next eq ""} {
-    utl::error FLW 966 "[$neighbor getName] ends its chain"
-  }
-  [eco_pin $flop SI] connect $neighbor_out
-  eco_reconnect $next SI [eco_pin_net $flop QN]
-  puts "Scan: [$flop getName] between [$neighbor getName] and [$next getName]"
+# A new scan flop goes into the chain right ahead of NEIGHBOR, a flop of its
+# own clock leaf: it takes over whatever fed NEIGHBOR's scan input (a flop,
+# a hold buffer or the scan port) and feeds that input itself.
+proc eco_chain_before {flop neighbor} {
+  set chain_in [eco_pin_net $neighbor SI]
+  [eco_pin $flop SI] connect $chain_in
+  eco_reconnect $neighbor SI [eco_pin_net $flop QN]
+  puts "Scan: [$flop getName] ahead of [$neighbor getName] on [$chain_in getName]"
 }
 
 # The nearest scan flop to a point among those whose names match a pattern.

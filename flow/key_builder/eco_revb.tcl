@@ -60,7 +60,7 @@ proc sideband_stage {name neighbor data_net} {
   set flop [eco_cell $name [[$neighbor getMaster] getName] $neighbor \
     [list D $data_net CLK [eco_pin_net $neighbor CLK] SE [eco_pin_net $neighbor SE]]]
   [eco_pin $flop QN] connect [eco_new_net eco_${name}_qn]
-  eco_chain_after $flop $neighbor
+  eco_chain_before $flop $neighbor
   return $flop
 }
 
