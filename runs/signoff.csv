@@ -18,18 +18,18 @@ atcam_top,wire_length_um,142948
 key_builder,bench_cycles,27183
 key_builder,bench_keys_per_cycle,1
 key_builder,bench_latency_cycles,12
-key_builder,cell_area_um2,3773.8
+key_builder,cell_area_um2,3776.29
 key_builder,core_area_um2,8582.84
 key_builder,die_area_um2,9017.67
 key_builder,excepted_endpoints,0
 key_builder,exceptions,2
-key_builder,hold_slack_ns,0.004288
+key_builder,hold_slack_ns,0.007856
 key_builder,period_ns,0.88889
-key_builder,power_mw,7.11979
-key_builder,setup_slack_ns,0.012774
+key_builder,power_mw,7.11917
+key_builder,setup_slack_ns,0.015054
 key_builder,synth_cells,31003
 key_builder,timed_endpoints,9187
-key_builder,wire_length_um,267844
+key_builder,wire_length_um,268068
 lookup_slice,bench_cycles,27183
 lookup_slice,bench_keys_per_cycle,1
 lookup_slice,bench_latency_cycles,12

@@ -16,13 +16,13 @@ plusargs = ["+test=cfg", "+test=revb_l4"]
 
 # LATE CHANGE
 # The change is made on the routed base database. Macros, pins, outline and
-# the clock tree stay. Its four new flops join existing clock leaves, so
+# the clock tree stay. Its two new flops join existing clock leaves, so
 # they are the clock tree's only new sinks.
 [frozen]
 start = "build/flow/key_builder/results/asap7/key_builder/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["input_sideband*", "delay1_sideband*", "delay2_sideband*", "profile_l4_zero*"]
-reason = "revision B is a script on the routed base database; the four sideband and bit 224 flops are its new clock sinks"
+except = ["input_sideband*", "delay1_sideband*"]
+reason = "revision B is a script on the routed base database; the two sideband flops are its new clock sinks"
 
 [[goal]]
 figure = "eco_cells"
