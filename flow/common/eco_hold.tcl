@@ -38,7 +38,9 @@ puts "Hold endpoints under 0 ps at $corner: $endpoints"
 # A pass with nothing under its margin leaves the database as it is.
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$hold_slack >= $::env(ECO_HOLD_PASS_MARGIN) && ($corner eq "fast" || $setup_slack >= 0)} {
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "Slew and capacitance violations at $corner: $electrical"
+if {$hold_slack >= $::env(ECO_HOLD_PASS_MARGIN) && ($corner eq "fast" || ($setup_slack >= 0 && $electrical == 0))} {
   puts "Hold at $corner is at or above $::env(ECO_HOLD_PASS_MARGIN) ps: nothing to repair"
   exit
 }
@@ -46,8 +48,15 @@ set before [eco_snapshot]
 remove_fillers
 global_route -start_incremental
 # The pass at FF cannot see setup at SS, so the pass at SS, which runs after
-# it, first takes back any setup that the fast pass spent.
+# it, first takes back any setup that the fast pass spent. It also repairs
+# slew on the extraction of the routes as they now stand: at the top a net
+# that the ECO stage routed again crossed a slice on thin metal (7 kOhm,
+# 32 fF) and reached 475 ps at SS against 320.
 if {$corner eq "slow"} {
+  if {$electrical > 0} {
+    report_check_types -max_slew -max_capacitance -violators
+    repair_design -slew_margin $::env(SLEW_MARGIN)
+  }
   repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer"
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_PASS_MARGIN) -max_buffer_percent 20
