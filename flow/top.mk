@@ -149,7 +149,10 @@ atcam_top-eco:
 REVB_VIEW_DIR = $(BUILD)/flow/views_revb
 .PHONY: atcam_top-revb
 atcam_top-revb:
-	$(MAKE) --no-print-directory lookup_slice-revb key_builder-revb
+	for level in lookup_slice key_builder; do \
+	  test -f $(BUILD)/flow/$$level/results/asap7/$$level/revb/revb.done \
+	    || { echo "atcam_top-revb: $$level has no revision B database (make $$level-revb)"; exit 1; }; \
+	done
 	$(MAKE) --no-print-directory $(REVB_VIEW_DIR)/key_builder/views.done $(REVB_VIEW_DIR)/lookup_slice/views.done \
 	  VIEW_DIR=$(REVB_VIEW_DIR) VIEW_VARIANT=revb VIEW_STAGE=6_final
 	base=$(BUILD)/flow/atcam_top/results/asap7/atcam_top/base; \

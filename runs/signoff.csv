@@ -30,6 +30,22 @@ key_builder,setup_slack_ns,0.015054
 key_builder,synth_cells,31003
 key_builder,timed_endpoints,9187
 key_builder,wire_length_um,268068
+key_builder_revb,bench_cycles,27183
+key_builder_revb,bench_keys_per_cycle,1
+key_builder_revb,bench_latency_cycles,12
+key_builder_revb,cell_area_um2,3778.87
+key_builder_revb,core_area_um2,8582.84
+key_builder_revb,die_area_um2,9017.67
+key_builder_revb,eco_cells,26
+key_builder_revb,excepted_endpoints,0
+key_builder_revb,exceptions,2
+key_builder_revb,hold_slack_ns,0.010092
+key_builder_revb,period_ns,0.88889
+key_builder_revb,power_mw,7.11826
+key_builder_revb,setup_slack_ns,0.015099
+key_builder_revb,synth_cells,31018
+key_builder_revb,timed_endpoints,9195
+key_builder_revb,wire_length_um,268223
 lookup_slice,bench_cycles,27183
 lookup_slice,bench_keys_per_cycle,1
 lookup_slice,bench_latency_cycles,12
