@@ -408,7 +408,7 @@ build/handoff/REVISION/LEVEL/, with REVISION being base (revision A) or revb
        (ps)
    * - LEVEL.v
      - Netlist, without supply connections and without fill, tap and decap
-       cells
+       cells, as the flow writes its own final netlist
    * - LEVEL_ss.spef, LEVEL_tt.spef, LEVEL_ff.spef
      - Parasitics extracted from the routed database with the flow's rules
    * - LEVEL.func.sdc, LEVEL.shift.sdc

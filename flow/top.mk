@@ -170,6 +170,7 @@ atcam_top-revb:
 	  TOP_VARIANT=revb VIEW_DIR=$(REVB_VIEW_DIR)
 	$(MAKE) --no-print-directory atcam_top-clock-report atcam_top-corner-timing TOP_REPORT_ODB=6_final.odb \
 	  TOP_VARIANT=revb VIEW_DIR=$(REVB_VIEW_DIR)
+	touch $(BUILD)/flow/atcam_top/results/asap7/atcam_top/revb/revb.done
 
 # One hold pass of the ECO stage at RUN_CORNER.
 .PHONY: atcam_top-eco-hold
