@@ -125,12 +125,14 @@ atcam_top-final:
 	$(MAKE) --no-print-directory atcam_top-clock-report atcam_top-corner-timing TOP_REPORT_ODB=6_final.odb
 
 # Repair of slew and setup on the routed database with its own extraction,
-# then hold at FF and at SS with one corner loaded, once on each routed
-# database, which eco.done marks.
+# then clock pin slew at TT, then hold at FF and at SS, each with one corner
+# loaded, once on each routed database, which eco.done marks.
 .PHONY: atcam_top-eco
 atcam_top-eco:
 	if [ ! -f $(TOP_RESULTS)/eco.done ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/eco.done ]; then \
 	  $(call top_tcl,flow/common/eco_timing.tcl,6_final.odb,6_final.sdc) && \
+	  $(call top_tcl,flow/common/eco_extract.tcl,6_1_fill.odb,) RUN_LOG=eco_extract_clock && \
+	  $(call top_tcl,flow/common/eco_clock_slew.tcl,6_1_fill.odb,) && \
 	  $(call top_tcl,flow/common/eco_extract.tcl,6_1_fill.odb,) RUN_LOG=eco_extract_fast && \
 	  RUN_CORNER=fast $(call top_tcl,flow/common/eco_hold.tcl,6_1_fill.odb,) RUN_LOG=eco_hold_fast && \
 	  $(call top_tcl,flow/common/eco_extract.tcl,6_1_fill.odb,) RUN_LOG=eco_extract_slow && \

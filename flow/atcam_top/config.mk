@@ -46,6 +46,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEW_DIR)/key_builder/key_builder
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEW_DIR)/key_builder/key_builder_ff.lib \
                         $(VIEW_DIR)/lookup_slice/lookup_slice_ff.lib
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/parasitics.tcl
+# Sign-off holds clock pin slew to 60 ps at TT, which the ECO stage checks.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(VIEW_DIR)/key_builder/key_builder_tt.lib \
+                           $(VIEW_DIR)/lookup_slice/lookup_slice_tt.lib
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL   = $(LEVEL_DIR)/outline.tcl
@@ -100,6 +103,8 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report_pre.tcl
 # repeaters' slew across the rowless spine and the last setup misses. Hold is
 # left to the one-corner passes after the tree, because a session with both
 # corners takes the fast corner's neighbor edge at the slow one too.
+# Clock leaves whose worst sink is over 55 ps at TT get a twin driver.
+export ECO_CLOCK_SLEW   = 55
 export ECO_REPAIR_SLEW  = 1
 export ECO_REPAIR_HOLD  = 0
 export ECO_SETUP_MARGIN = 5
