@@ -61,3 +61,19 @@ lookup_slice,setup_slack_ns,0.013538
 lookup_slice,synth_cells,23890
 lookup_slice,timed_endpoints,10944
 lookup_slice,wire_length_um,219058
+lookup_slice_revb,bench_cycles,27183
+lookup_slice_revb,bench_keys_per_cycle,1
+lookup_slice_revb,bench_latency_cycles,12
+lookup_slice_revb,cell_area_um2,3628.85
+lookup_slice_revb,core_area_um2,17204.9
+lookup_slice_revb,die_area_um2,17815.1
+lookup_slice_revb,eco_cells,27
+lookup_slice_revb,excepted_endpoints,0
+lookup_slice_revb,exceptions,2
+lookup_slice_revb,hold_slack_ns,0.015306
+lookup_slice_revb,period_ns,0.88889
+lookup_slice_revb,power_mw,41.8466
+lookup_slice_revb,setup_slack_ns,0.013538
+lookup_slice_revb,synth_cells,23900
+lookup_slice_revb,timed_endpoints,10944
+lookup_slice_revb,wire_length_um,219089

@@ -25,7 +25,7 @@ lib = { slow = "build/flow/views_revb/lookup_slice/lookup_slice_ss.lib", typical
 # database read with the revision B partitions, where the key builder's
 # lfv_sideband pin gains a hold check and may take hold buffers.
 [frozen]
-start = "build/flow/atcam_top/results/asap7/atcam_top/base/6_final.odb"
+start = "build/flow/atcam_top/results/asap7/atcam_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the top's revision B is its routed base database with the revision B partitions and the ECO stage's hold passes"
 
