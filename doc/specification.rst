@@ -783,6 +783,15 @@ takes 1.0%.
 Standard-cell power comes from the activity of the sustained-workload
 testbench run.
 
+With every partition's own-run power spread over its supply pins, the top
+grid drops 1.38% on VDD and 1.91% on VSS (run signoff_clean), both worst
+over the south-east slice (u_slice3, at x = 379 um). VSS keeps little margin
+under 2.0%. If
+the partitions' power grows, the grid is strengthened first over the east
+pair: M7 straps at half their 10.8 um pitch over the slices' M6 pins there,
+so that each pin takes its current through twice the vias, and then more
+bump points over the east half of the M9 mesh.
+
 Cell mix
 ~~~~~~~~
 
