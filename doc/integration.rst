@@ -175,9 +175,9 @@ neighbors' clocks therefore comes out of the hold margins below.
      - 36.5 ps, 44.4 ps allowed
      - atcam_top_route, ECO and final sign-off
    * - flat timing at the ports, func
-     - setup -9.7 ps at SS on two scan inputs, since untimed (Open items),
-       hold +1.0 ps at SS and +16.3 ps at FF
-     - atcam_top_route, own checks
+     - setup +28.3 ps at SS (scan outputs), setup from scan_in untimed in
+       func mode; hold +23.4 ps at SS
+     - signoff_clean, own checks
 
 The reset inputs are bounded to one clk period (888.89 ps) from the pin to
 their synchronizers, without a hold check. Inside the block, the clock
@@ -362,26 +362,23 @@ from the netlist, the parasitics and the shift SDC.
 Open items
 ----------
 
-The partitions are signed off in revision A (runs lookup_slice_final and
-key_builder_route). The top is not.
+Both revisions of both partitions are signed off (run signoff_clean). The
+top is not signed off in either revision while its IR items stand.
 
-- The sign-off command's IR item reads 6.32% on VDD and 7.18% on VSS against
-  the top's 2.0%, because it draws each partition's whole power at one node
-  of each supply pin, at the instance's centre. It is listed as a fault of the
-  command. With the power spread over the pins, the project's own check reads
-  1.38% and 1.91%, so VSS has little margin left (run atcam_top_route).
-- Flat setup at SS missed by 9.7 ps in func mode on two scan inputs into the
-  east pair of slices, where the top's scan port budget and the partitions'
-  own lie in series (run atcam_top_route). No register captures a scan input
-  with scan_en at 0, so the func SDC no longer times setup from scan_in
-  (timing constraints note, Exceptions). Shift mode times these paths in full.
-- The figures in these notes come from the runs recorded before that
-  exception and before the ECO stage gained its hold passes at FF and SS,
-  each with one corner loaded. The rebuild that carries both has no record
-  yet.
+- The sign-off command's IR item reads 6.32% on VDD and 7.17% to 7.18% on VSS
+  against the top's 2.0%, in both revisions, because it draws each
+  partition's whole power at a single node at the instance's centre. It is
+  listed as a fault of the command. With the power spread over the pins, the
+  project's own check reads 1.38% and 1.91%, so VSS has little margin left
+  (run signoff_clean, and the specification, Power grid and IR drop).
+- The key builder's FF hold is +7.9 ps in revision A, under the 10 ps that
+  the ECO stage aims at.
+- The figures in the tables above come from the runs recorded before the
+  release run, where they name atcam_top_route, lookup_slice_final or
+  key_builder_route. The release run's own figures are in the README and in
+  run signoff_clean.
 - The DRC deck ran on a sample of each level's windows, and markers in rules
   that stock blocks also break are not judged.
-- Revision B is not signed off.
 
 Hand-off views
 --------------
