@@ -109,3 +109,23 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - 0 router markers, 0 judged DRC markers
      - die 482.76 x 241.38 um, 9,885 cells of its own
      - 68a42f5
+   * - `signoff_clean <signoff_clean.rst>`_
+     - lookup_slice, key_builder
+     - release 1.0: clean rebuild, ECO stage with one-corner hold passes, whole sign-off of revisions A and B: SIGNOFF PASS
+     - 0 (worst +13.5 slice, +15.1 key builder)
+     - 0
+     - slice +36.8 at SS, +15.3 at FF; key builder +44.6, +7.9 (revision B +10.1)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - slice 28,850 cells (revision B 28,877); key builder 34,738 (34,764)
+     - 2538109
+   * - `signoff_clean <signoff_clean.rst>`_
+     - atcam_top
+     - release 1.0: clean rebuild on the routed partition views, ECO stage with clock leaf split and one-corner hold passes, whole sign-off of revisions A and B: SIGNOFF OPEN on the ir 'tool:' rows in both revisions
+     - 0 (worst +57.5, estimate)
+     - 0
+     - +34.4 at SS, +11.2 at FF (estimate)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - die 482.76 x 241.38 um, 9,440 cells of its own
+     - 2538109

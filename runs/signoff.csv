@@ -2,19 +2,36 @@ name,figure,value
 atcam_top,bench_cycles,27183
 atcam_top,bench_keys_per_cycle,1
 atcam_top,bench_latency_cycles,12
-atcam_top,cell_area_um2,1162.24
+atcam_top,cell_area_um2,1119.1
 atcam_top,core_area_um2,116268
 atcam_top,die_area_um2,116529
-atcam_top,excepted_endpoints,1728
-atcam_top,exceptions,20
-atcam_top,hold_slack_ns,0.005747
+atcam_top,excepted_endpoints,1752
+atcam_top,exceptions,21
+atcam_top,hold_slack_ns,0.011172
 atcam_top,max_delays_ns,0.88889
 atcam_top,period_ns,0.88889
-atcam_top,power_mw,176.892
-atcam_top,setup_slack_ns,0.006798
+atcam_top,power_mw,176.801
+atcam_top,setup_slack_ns,0.057537
 atcam_top,synth_cells,4385
-atcam_top,timed_endpoints,8131
-atcam_top,wire_length_um,142948
+atcam_top,timed_endpoints,8107
+atcam_top,wire_length_um,143862
+atcam_top_revb,bench_cycles,27183
+atcam_top_revb,bench_keys_per_cycle,1
+atcam_top_revb,bench_latency_cycles,12
+atcam_top_revb,cell_area_um2,1119.1
+atcam_top_revb,core_area_um2,116268
+atcam_top_revb,die_area_um2,116529
+atcam_top_revb,eco_cells,0
+atcam_top_revb,excepted_endpoints,1752
+atcam_top_revb,exceptions,21
+atcam_top_revb,hold_slack_ns,0.006209
+atcam_top_revb,max_delays_ns,0.88889
+atcam_top_revb,period_ns,0.88889
+atcam_top_revb,power_mw,176.671
+atcam_top_revb,setup_slack_ns,0.057537
+atcam_top_revb,synth_cells,4385
+atcam_top_revb,timed_endpoints,8109
+atcam_top_revb,wire_length_um,143862
 key_builder,bench_cycles,27183
 key_builder,bench_keys_per_cycle,1
 key_builder,bench_latency_cycles,12

@@ -16,66 +16,85 @@ the horizontal spine, M2 to M7 shown.*
 
 ## Status
 
-RTL is frozen at 1a2ecc4 (specification, RTL freeze). Every level is routed
-to GDS, and the whole `signoff run` has been made on every level in both
-modes, at SS and FF. The partitions are signed off; the top is not.
+Release 1.0 is commit 2538109: its RTL, patches, constraints, flow and
+sign-off configurations built the run below, and the commits after it change
+only documents, run records, runs/signoff.csv and signoff/pending. RTL is frozen at 1a2ecc4
+(specification, RTL freeze), and the two late changes are made as revision
+B by scripts on the routed revision A databases (specification, Late changes
+(revision B)). Every level of both revisions was rebuilt from the committed
+files into an empty build folder and signed off in the run recorded in
+runs/signoff_clean.rst, which lists the stages, their times, the restarts and
+what failed on the way.
 
-| Level | Sign-off verdict | Run, commit |
-|---|---|---|
-| lookup_slice | SIGNOFF PASS | lookup_slice_final, 50d6cf1 |
-| key_builder | SIGNOFF PASS | key_builder_route, 7228ef3 |
-| atcam_top | not signed off: 28 checks pass; ir fails, and reads OPEN once its items are listed in signoff/pending as a fault of the command | atcam_top_route, 68a42f5 |
+| Configuration | Sign-off verdict |
+|---|---|
+| lookup_slice | SIGNOFF PASS |
+| key_builder | SIGNOFF PASS |
+| atcam_top | SIGNOFF OPEN: 28 checks pass; ir open on its 'tool:' rows |
+| lookup_slice_revb | SIGNOFF PASS |
+| key_builder_revb | SIGNOFF PASS |
+| atcam_top_revb | SIGNOFF FAIL on ir alone, 29 checks pass: its 'tool:' rows went into signoff/pending after this run had started, so the run did not read them as open |
+
+The partitions of both revisions are signed off. The top is not signed off
+in either revision while its ir rows stand in signoff/pending, and its
+revision B run has not yet been repeated with those rows in place: the command
+draws each partition's whole power at a single node at the instance's
+centre, and the project's own IR check, with the same power spread over the
+pins, stands in for it (below).
 
 Closed:
 - RTL of every level at full size (ENTRIES_PER_ROW = 2, 33 macros), with the
-  review cases R1 to R24 answered (doc/design_review.rst).
-- Self-checking bench of twelve runs and the key builder's own bench; bench,
-  mutants and 100% line and branch coverage on every level, in CI.
-- Both partitions: clock tree, routing, ECO stage and GDS, with every
-  sign-off check passing (runs lookup_slice_final, key_builder_route).
-- The top: own clock trunk, routing, ECO stage and GDS from the routed
-  partitions' views; the project's scan shift, four-state reset, layout and
-  flat insertion and skew checks pass on the hierarchy.
+  review cases R1 to R31 answered (doc/design_review.rst), R25 to R31 from
+  the review of the late changes.
+- Both late changes: patches in eco/revb, reference model and bench for both
+  revisions, scripts on the routed databases (27 cells in the slice, 26 in
+  the key builder, none moved), each proved equivalent and signed off.
+- Hold in every level's ECO stage: passes at FF and at SS with one corner
+  loaded, after routing, aiming at 10 ps.
+- The flat setup miss on two scan inputs into the east pair: the func SDC
+  leaves the setup of scan_in untimed, with its reason and proof
+  (doc/constraints.rst, Exceptions).
+- Own checks on both hierarchies: flat timing in both modes at SS and FF, insertion and skew, scan shift through every chain, four-state reset on the RTL and every netlist, layout targets, and the top's IR drop with partition power spread over the pins.
+- CI: bench, mutants and coverage on every level, revision B's lock, design
+  and bench, the slice through global placement and every level's early run.
 
-Open (each stands in signoff/pending with its figure):
-- The top's IR item: sign-off reads 6.32% on VDD and 7.18% on VSS against
-  the top's 2.0%, because it draws each partition's whole power at one node
-  of each supply pin, at the instance's centre. This is listed as a fault of
-  the command, and `make ir-partitions`, with the same power spread over the
-  pins, stands in for it: 1.38% and 1.91% (run atcam_top_route).
-- Flat timing: two scan inputs into the east pair miss setup at SS by 9.7 ps
-  in func mode, where the scan ports' 30% budget at the top and the
-  partitions' own scan budgets lie in series.
-- The cell counts are over the plan: the slice by 31% and the key builder by
-  58% as routed, mostly hold and repair buffers and the key builder's byte
-  selects.
-- The two late changes (ECOs) are not made yet.
+Open:
+- The top's ir items in both revisions ('tool:' rows in signoff/pending):
+  sign-off reads 6.32% on VDD and 7.18% on VSS against the top's 2.0% (revision B 6.32% and 7.17%), because it draws each partition's whole power at a single node at the instance's centre, as its own voltage file shows; `make ir-partitions`, with the same power spread over the pins, reads 1.38% and 1.91% and stands in for it. The evidence is in runs/signoff_clean.rst.
+- The key builder's FF hold is +7.9 ps against the 10 ps that the ECO
+  stage aims at. The pass repaired to 10 ps on its own extraction, and the
+  final extraction reads less.
+- Cell counts stay above the plan's estimates, as derived in the
+  specification (Measured at first synthesis): key builder 31,003
+  synthesized against about 22,000, slice 23,890.
+- `make handoff` was run on the revision A levels and the revision B
+  partitions before the top's final revision B database existed.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Revision A | Revision B |
 |---|---|---|---|
-| Throughput | 1 key per cycle | 1.000 key per cycle | bench workload in the top's sign-off, 68a42f5 |
-| Latency | at most 16 cycles | 12 cycles | bench workload in the top's sign-off, 68a42f5 |
-| Cells, slice | about 22,000 | 23,890 synthesized, 28,834 routed | lookup_slice_final, 50d6cf1 |
-| Cells, key builder | about 22,000 | 31,003 synthesized, 34,704 routed | key_builder_route, 7228ef3 |
-| Cells, top of its own | about 10,000 | 4,385 synthesized, 9,885 routed | atcam_top_route, 68a42f5 |
-| SRAM macros | 33 | 33 | RTL |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 29, 20; slice 29, 20; key builder 29, 20 | signoff --only mutants, 6d61b79 |
-| Coverage | 90% lines and branches | 100% on every level | signoff --only coverage, 6d61b79 |
-| Setup at SS, extracted | met | slice +13.5 ps; key builder +12.8 ps; top +6.8 ps (against the partitions' views) | sign-off runs above |
-| Hold at SS and FF | met | slice +36.8, +15.3 ps; key builder +43.5, +4.3 ps; top +21.6, +5.7 ps; output hold +35.0 ps at SS | sign-off runs above |
-| Flat timing through the hierarchy | met | setup inside the levels +13.3 ps and across boundaries +98.3 ps at SS; two scan inputs into the east pair -9.7 ps in func mode; hold +7.0 ps across boundaries at FF | make flat-timing, 68a42f5 |
-| Insertion, skew through the hierarchy | 595 ps, 100 ps at SS | clk 484.6 to 551.4 ps, skew 66.8 ps at SS (ring_clk 533.2 to 552.3 ps) | make clock-skew, 68a42f5 |
-| Starting utilization | slice 46%, key builder 50% | 45.16%, 50.31% | make check-layout, 50d6cf1 |
-| Outline, channels | 2:1, at most 12 um | 482.76 x 241.38 um (2.000:1), channels 11.664 um | make check-layout, 68a42f5 |
-| SLVT share | at most 32% per level | slice 3.90%, key builder 0.74%, top 4.07% | make check-layout, 68a42f5 |
-| Static IR drop | 1% in a partition, 2% at the top, 3% per rail | slice 0.43%, key builder 0.37%; top 6.32% VDD and 7.18% VSS in sign-off, which draws a partition's power at its centre; 1.38% and 1.91% with it spread over the pins | sign-off runs above, make ir-partitions |
-| Spine routing | no overflow | 0 overflow; busiest west cut 358 wires on 327 counted tracks, the excess on M2 | atcam_top_route, df536c5 |
-| Scan chains | at most 1,000 flops, every level flushed | 24 top chains (longest 555 flops), every chain flushed at 100 MHz | make scan-shift, 68a42f5 |
-| Four-state reset | no control output unknown after reset | RTL and every level's netlist pass | make reset-x, 68a42f5 |
+| Throughput | 1 key per cycle | 1.000 | 1.000 |
+| Latency | at most 16 cycles | 12 cycles | 12 cycles |
+| Cells, slice | about 22,000 (24,000 derived) | 23,890 synthesized, 28,850 placed | 28,877 placed (27 added) |
+| Cells, key builder | about 22,000 (31,000 derived) | 31,003 synthesized, 34,738 placed | 34,764 placed (26 added) |
+| Cells, top of its own | about 10,000 | 4,385 synthesized, 9,440 placed | 9,440 placed (the same database) |
+| Late change cells | at most 300 added or resized, 1% moved | | slice 27 and 0, key builder 26 and 0, top 0 and 0 |
+| SRAM macros | 33 | 33 | 33 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 29, 20; key builder 30, 20; top 29, 20 | in each run's sign-off |
+| Coverage | 90% lines and branches | 100% on every level | 100% on every level |
+| Setup at SS | met | slice +13.5 ps, key builder +15.1 ps, top +57.5 ps | slice +13.5 ps, key builder +15.1 ps, top +57.5 ps |
+| Hold at SS, FF | met | slice +36.8, +15.3 ps; key builder +44.6, +7.9 ps; top +34.4, +11.2 ps | slice +36.8, +15.3 ps; key builder +44.7, +10.1 ps; top +34.4, +11.2 ps (shift mode at FF +6.2 ps) |
+| Flat timing | met | met: setup +13.3 ps inside the levels, +125.9 ps across, +28.3 ps at the ports at SS; hold +9.9 ps inside and +9.1 ps across at FF | met: setup +13.3 ps inside, +125.9 ps across at SS; hold +12.1 ps inside and +9.1 ps across at FF |
+| Insertion, skew | 595 ps, 100 ps at SS | clk 482.8 to 564.0 ps, skew 81.3 ps (ring_clk 529.1 to 537.9 ps) | clk 482.8 to 564.0 ps, skew 81.3 ps |
+| Starting utilization | slice 46%, key builder 50% | 45.16%, 50.31% | same databases |
+| Outline, channels | 2:1, at most 12 um | 482.76 x 241.38 um (2.0000:1), channels 11.664 and 11.880 um | same |
+| SLVT share, decaps counted | at most 32% per level | slice 4.05%, key builder 0.65%, top 1.13% | slice, key builder as A; top 1.13% |
+| Static IR drop | 1% in a partition, 2% at the top | slice 0.43%, key builder 0.37%; top 6.32% VDD, 7.18% VSS in sign-off (one node a partition); 1.38%, 1.91% spread over the pins | slice 0.43%, key builder 0.37%; top 6.32% VDD, 7.17% VSS in sign-off; 1.38%, 1.91% spread |
+| Scan chains | flushed, at most 1,000 flops | 24 top chains and 4 per partition flushed at 100 MHz | 24 top chains and 4 per partition flushed, the key builder's two new flops included |
+| Four-state reset | no control output unknown | RTL and every netlist | RTL and every netlist |
 
-Each figure names the run record in runs/ and the commit it was made at.
-Figures at the top rest on the partitions' views and on the typical-only SRAM
-models, and are estimates; flat timing reads every level's own netlist and
+Every figure comes from runs/signoff_clean.rst, made at commit 2538109. Figures
+at the top rest on the partitions' views and on the typical-only SRAM models,
+and are estimates; flat timing reads every level's own netlist and
 extraction.
 
 ## Layout of the repository
@@ -83,6 +102,7 @@ extraction.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file: common wrappers, key_builder, lookup_slice, atcam_top |
+| eco/revb/ | the RTL and bench patches of revision B, which `make eco-rtl` applies to a copy |
 | sim/ | simulation models of the two SRAMs that the kit ships without one |
 | model/ | Python reference model and the bench's vector generator |
 | tb/, tests/cases/ | the self-checking top-level testbench with its generated vectors, and the key builder's own bench |
@@ -90,7 +110,7 @@ extraction.
 | flow/ | OpenROAD-flow-scripts configurations and hook scripts per level |
 | scripts/ | the CI driver and the project's own checks: floorplan and layout targets, flat timing, insertion and skew, scan shift, four-state reset, top IR drop with spread partition power |
 | signoff/, design.json, designs/ | sign-off configurations and design descriptions |
-| doc/ | specification, interface, constraints note and design review |
+| doc/ | specification, interface, constraints note, design review and integration notes |
 | runs/ | the runs table, run records and layout pictures |
 
 ## Tools
@@ -102,23 +122,28 @@ read_slang, OpenROAD, Verilator and Python 3, with KLayout's Python module for t
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). It runs, three groups
+The test command is `make ci` (what `.ci/run` calls). It runs, four groups
 side by side:
 
 - `signoff run --only lock,design,bench,mutants,coverage` on every level;
+- `make eco-rtl` and `signoff run --only lock,design,bench` on the three
+  revision B configurations;
 - lookup_slice from RTL through global placement, failing on an
   unconstrained endpoint, an SDC line that matches nothing, an illegal macro
   or an unconnected supply, then `scripts/check_floorplan.tcl` on it;
 - `signoff run --early` on every level: the placed slice, and the synthesized
   key builder and top.
 
-`make signoff` rebuilds every level from a clean checkout to GDS (the
-partitions through their ECO stage, then the top on their routed views), runs
-`signoff run` on each level and then the project's own checks: `make
-check-layout flat-timing clock-skew scan-shift reset-x ir-partitions`. It
-runs outside CI. Its stages took about 40 minutes for the slice, 50 for the
-key builder, 45 for the top and 35 for the top's sign-off run in the runs
-recorded here, run one by one; the target has not yet been run end to end
-from a clean checkout. Each own check
-writes its miss into signoff/pending under a key without a colon, and clears
-it when it passes. `make bench` runs the bench alone.
+`make signoff` rebuilds every level of both revisions from a clean checkout
+to GDS and runs `signoff run` on all six configurations, then the project's
+own checks on both hierarchies (`make check-layout flat-timing clock-skew
+scan-shift reset-x ir-partitions`, and the same with `LEVEL_SUFFIX=_revb`).
+Independent stages run side by side, each logged in build/logs. It runs
+outside CI and takes about four hours: in the recorded run the partitions
+took 50 minutes to GDS, their ECO stages 20 minutes each, the top 55 minutes
+and its ECO stage 20, each revision B script 15 minutes, and each sign-off
+run 20 minutes for a partition and 35 for the top (runs/signoff_clean.rst).
+`SIGNOFF_RECORD=--record` renews runs/signoff.csv. Each own check writes its
+miss into signoff/pending under a key without a colon, and clears it when it
+passes. `make handoff` writes the hand-off views of both revisions under
+build/handoff (doc/integration.rst). `make bench` runs the bench alone.
