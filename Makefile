@@ -24,42 +24,70 @@ bench:
 # SIGN-OFF
 # Every level of both revisions from a clean checkout to GDS, then the
 # sign-off command on each level and the project's own checks. It takes hours
-# and runs outside CI. Independent stages run side by side, each logged in
-# build/logs, and every stage and check runs even when another fails; the
-# target fails if any did.
+# and runs outside CI. Each stage is one make of its own, logged in
+# build/logs/STAGE.log with its start and end printed, and starts as soon as
+# the stages that it reads are done, so that builds, sign-off runs and checks
+# overlap. A failed build stops only what is built from it. A sign-off run or
+# a check that fails still lets the later checks run, since its outputs are
+# written. The target fails if any stage failed or did not run.
 SIGNOFF_CONFIGS := lookup_slice key_builder atcam_top lookup_slice_revb key_builder_revb atcam_top_revb
 SIGNOFF_CHECKS := check-layout flat-timing clock-skew scan-shift reset-x ir-partitions
 SIGNOFF_JOBS ?= 4
+SIGNOFF_STAGES ?= 4
 LOG_DIR := $(BUILD)/logs
 
-# side_by_side TARGET...: each target in a make of its own, its output in
-# build/logs/TARGET.log, with the start and end of each printed
-side_by_side = ( mkdir -p $(LOG_DIR); status=0; pids=""; \
-	for target in $(1); do \
-	  echo "$$(date -u +%FT%TZ) start $$target"; \
-	  ( $(MAKE) --no-print-directory $$target > $(LOG_DIR)/$$target.log 2>&1; code=$$?; \
-	    echo "$$(date -u +%FT%TZ) end $$target, exit $$code"; exit $$code ) & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; exit $$status )
+# Flow stages: 8 threads a partition, 4 at the top (FLOW_THREADS,
+# TOP_THREADS). At most SIGNOFF_STAGES stages run at once.
+SIGNOFF_BUILDS := lookup_slice-eco key_builder-eco signoff-top-base signoff-partitions-revb atcam_top-revb
+SIGNOFF_RUNS := $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+SIGNOFF_STAGE_LIST := $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) signoff-checks signoff-checks-revb
 
-.PHONY: signoff signoff-build signoff-run signoff-checks signoff-checks-revb signoff-top-base signoff-partitions-revb
+# logged TARGET: the sub-make runs its own goals one by one (-j1), since
+# the flow's make lines list stages in order.
+logged = mkdir -p $(LOG_DIR); echo "$$(date -u +%FT%TZ) start $(1)"; \
+	$(MAKE) -j1 -S --no-print-directory $(1) > $(LOG_DIR)/$(1).log 2>&1; code=$$?; \
+	echo $$code > $(LOG_DIR)/$(1).status; \
+	echo "$$(date -u +%FT%TZ) end $(1), exit $$code"
+
+.PHONY: signoff signoff-stages signoff-build-stages
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-build || status=1; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-checks-revb || status=1; \
-	exit $$status
+	@mkdir -p $(LOG_DIR); rm -f $(LOG_DIR)/*.status
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_STAGES) signoff-stages; \
+	status=0; for stage in $(SIGNOFF_STAGE_LIST); do \
+	  code=$$(cat $(LOG_DIR)/$$stage.status 2>/dev/null || echo "not run"); \
+	  echo "signoff: $$stage: $$code"; [ "$$code" = 0 ] || status=1; \
+	done; exit $$status
 
-# The partitions first, since the top reads their routed views; then the
-# top beside the revision B partitions, and last the top's revision B.
-signoff-build:
-	@status=0; \
-	$(call side_by_side,lookup_slice-eco key_builder-eco) || status=1; \
-	$(call side_by_side,signoff-top-base signoff-partitions-revb) || status=1; \
-	$(call side_by_side,atcam_top-revb) || status=1; \
-	exit $$status
+signoff-stages: stage-signoff-checks stage-signoff-checks-revb
 
+# Builds end the make of their dependents when they fail.
+.PHONY: $(addprefix stage-,$(SIGNOFF_STAGE_LIST))
+$(addprefix stage-,$(SIGNOFF_BUILDS)): stage-%:
+	@$(call logged,$*); exit $$code
+
+stage-signoff-top-base stage-signoff-partitions-revb: stage-lookup_slice-eco stage-key_builder-eco
+stage-atcam_top-revb: stage-signoff-top-base stage-signoff-partitions-revb
+
+# Sign-off runs and checks always succeed here, and their status is read at
+# the end.
+$(addprefix stage-,$(SIGNOFF_RUNS) signoff-checks signoff-checks-revb): stage-%:
+	@$(call logged,$*); exit 0
+
+stage-signoff-run-lookup_slice: stage-lookup_slice-eco
+stage-signoff-run-key_builder: stage-key_builder-eco
+stage-signoff-run-atcam_top: stage-signoff-top-base
+stage-signoff-run-lookup_slice_revb stage-signoff-run-key_builder_revb: stage-signoff-partitions-revb
+stage-signoff-run-atcam_top_revb: stage-atcam_top-revb
+stage-signoff-checks: stage-signoff-run-lookup_slice stage-signoff-run-key_builder stage-signoff-run-atcam_top
+
+# After the base's checks, since both write signoff/pending.
+stage-signoff-checks-revb: stage-signoff-checks stage-signoff-run-lookup_slice_revb \
+	stage-signoff-run-key_builder_revb stage-signoff-run-atcam_top_revb
+
+# The levels alone, in the same order.
+signoff-build-stages: stage-atcam_top-revb
+
+.PHONY: signoff-top-base signoff-partitions-revb signoff-run signoff-checks signoff-checks-revb
 signoff-top-base:
 	$(MAKE) --no-print-directory atcam_top-place VIEW_STAGE=6_final VIEW_VARIANT=base
 	$(MAKE) --no-print-directory atcam_top-cts
@@ -72,7 +100,18 @@ signoff-partitions-revb:
 	$(MAKE) --no-print-directory lookup_slice-revb
 	$(MAKE) --no-print-directory key_builder-revb
 
-# Two configurations at a time, each with SIGNOFF_JOBS tools at once.
+# side_by_side TARGET...: each target in a make of its own, its output in
+# build/logs/TARGET.log, with the start and end of each printed
+side_by_side = ( mkdir -p $(LOG_DIR); status=0; pids=""; \
+	for target in $(1); do \
+	  echo "$$(date -u +%FT%TZ) start $$target"; \
+	  ( $(MAKE) --no-print-directory $$target > $(LOG_DIR)/$$target.log 2>&1; code=$$?; \
+	    echo "$$(date -u +%FT%TZ) end $$target, exit $$code"; exit $$code ) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; exit $$status )
+
+# The sign-off runs alone, two configurations at a time, each with
+# SIGNOFF_JOBS tools at once.
 # SIGNOFF_RECORD=--record writes each run's figures into runs/signoff.csv.
 SIGNOFF_RECORD ?=
 signoff-run:

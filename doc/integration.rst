@@ -417,8 +417,8 @@ A revision's manifest.sha256 lists the checksum of every file once all three
 levels are written.
 
 The views are written from the finished routed databases, which ``make
-signoff-build`` produces for revision A and the revision B targets (``make
-lookup_slice-revb`` and so on) for revision B. A database counts as finished
+signoff`` (or ``make signoff-build-stages`` alone) produces for both
+revisions. A database counts as finished
 when the mark that its last stage writes (eco.done in revision A, revb.done in
 revision B) is newer than its routed, filled and final databases and its GDS.
 Otherwise the target fails and names the database. Each Liberty view is written

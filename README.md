@@ -138,8 +138,9 @@ side by side:
 to GDS and runs `signoff run` on all six configurations, then the project's
 own checks on both hierarchies (`make check-layout flat-timing clock-skew
 scan-shift reset-x ir-partitions`, and the same with `LEVEL_SUFFIX=_revb`).
-Independent stages run side by side, each logged in build/logs. It runs
-outside CI and takes about four hours: in the recorded run the partitions
+Each stage starts once the stages that it reads are done, up to four at
+once, each logged in build/logs, and the target ends with every stage's exit
+status. It runs outside CI and takes about four hours: in the recorded run the partitions
 took 50 minutes to GDS, their ECO stages 20 minutes each, the top 55 minutes
 and its ECO stage 20, each revision B script 15 minutes, and each sign-off
 run 20 minutes for a partition and 35 for the top (runs/signoff_clean.rst).
