@@ -75,31 +75,30 @@ Clocks
      - clk, south edge, SW corner
      - 888.9 ps (1.125 GHz)
      - 10 ns
-     - 484.6 to 551.4 ps, mean 506.0 ps
+     - 472.0 to 549.6 ps, mean 501.8 ps
    * - ring_clk
      - ring_clk, beside clk
      - 5 ns (200 MHz), asynchronous to clk
      - 10 ns
-     - 533.2 to 552.3 ps
+     - 515.9 to 534.3 ps
 
 The specification's limits are 595 ps of insertion and 100 ps of skew at SS,
 counted from the clk pin to every register and SRAM clock pin through the
-hierarchy. The skew of clk is 66.8 ps. Insertion and skew come from the flat
+hierarchy. The skew of clk is 77.6 ps. Insertion and skew come from the flat
 measurement over every level's own netlist and extraction (``make
-clock-skew``, run atcam_top_route). By the top's clock report, which takes the
-partitions' leaves from their views, insertion at FF is 353.9 ps at most with
-62.9 ps of skew (run atcam_top_route, second run).
+clock-skew``, run signoff_release). By the top's clock report, which takes the
+partitions' leaves from their views, insertion at FF is 357.7 ps at most with
+70.2 ps of skew (run signoff_release).
 
 The block has its own clock trees from its two pins, and the chip must not
 add a tree inside the outline. Two arrivals matter to the neighbors.
 
-- The east output registers are clocked at 460.2 to 470.9 ps at SS, below the
+- The east output registers are clocked at 451.7 to 467.2 ps at SS, below the
   500 ps on which the result budget rests.
 - The key builder's leaves, which hold the vector input registers, lie at
-  458.7 to 511.3 ps at SS (mean 486.5 ps).
+  452.6 to 506.1 ps at SS (mean 479.9 ps).
 
-Both figures are from the top's clock report on the second routed run (run
-atcam_top_route).
+Both figures are from the top's clock report in run signoff_release.
 
 Port timing
 -----------
@@ -163,21 +162,21 @@ neighbors' clocks therefore comes out of the hold margins below.
      - Result
      - Run
    * - setup at SS, worst port
-     - +6.8 ps (scan_in[15] into u_slice2), against the partitions' views
-     - atcam_top_route, ECO and final sign-off
+     - +30.7 ps (scan_out[12] from u_slice2), against the partitions' views
+     - signoff_release, sign-off
    * - output hold at SS, res_*
-     - +35.0 ps
-     - atcam_top_route, ECO and final sign-off
+     - +32.1 ps (res_pointer[62])
+     - signoff_release, sign-off
    * - output hold at FF, ring_out_*
-     - +31.2 ps (ring_out_valid)
-     - atcam_top_route, ECO and final sign-off
+     - +29.6 ps (ring_out_valid)
+     - signoff_release, sign-off
    * - port skew at the output registers
-     - 36.5 ps, 44.4 ps allowed
-     - atcam_top_route, ECO and final sign-off
+     - 41.5 ps, 44.4 ps allowed
+     - signoff_release, sign-off
    * - flat timing at the ports, func
-     - setup +28.3 ps at SS (scan outputs), setup from scan_in untimed in
-       func mode; hold +23.4 ps at SS
-     - signoff_clean, own checks
+     - setup +14.3 ps at SS (scan outputs), setup from scan_in untimed in
+       func mode; hold +24.7 ps at SS and +18.0 ps at FF
+     - signoff_release, own checks
 
 The reset inputs are bounded to one clk period (888.89 ps) from the pin to
 their synchronizers, without a hold check. Inside the block, the clock
@@ -225,19 +224,19 @@ outside the 3%.
      - Run
    * - lookup_slice (each of four)
      - 1.0%
-     - 0.43% VDD, 0.40% VSS
+     - 0.43%
      - 41.9 mW
-     - lookup_slice_final
+     - signoff_release
    * - key_builder
      - 1.0%
      - 0.37%
      - 7.12 mW
-     - key_builder_route
+     - signoff_release
    * - atcam_top, whole block
      - 2.0%
      - 1.38% VDD, 1.91% VSS
-     - 176.89 mW
-     - atcam_top_route
+     - 176.80 mW
+     - signoff_release
 
 The top's figures draw each partition's power from that partition's own run,
 spread over its supply pins (``make ir-partitions``). The sign-off command's
@@ -290,7 +289,7 @@ ignored. Capture runs with scan_en at 0 on the test clocks. Shift is timed at
 A chain stays inside one level and one clock domain and holds at most 1,000
 flops, and the longest holds 555. Every chain was flushed at 100 MHz in the
 shift simulation of the final netlists (``make scan-shift``, run
-atcam_top_route). SDFH flops have only a QN output, so each flop inverts, and
+signoff_release). SDFH flops have only a QN output, so each flop inverts, and
 whether a chain returns its data inverted depends on its length and on any
 inverter on its path. ``make scan-shift`` prints both for every chain from its
 trace of the final netlists. The synchronizer and reset synchronizer stages
@@ -338,9 +337,13 @@ not.
   lfv_sideband must be 0 except on a non-first fragment. Software sets bit 224
   over the ring (review R6).
 
-Revision B has no timing, power or IR figures yet. They come from its sign-off
-runs (lookup_slice_revb, key_builder_revb and atcam_top_revb), and are not
-repeated here until those runs exist.
+Revision B's port timing, clock arrivals and IR drop equal revision A's in
+the tables above (run signoff_release). What differs is the key builder's FF
+hold (+10.0 ps against +7.8 ps), the top's shift-mode hold at FF (+4.1 ps, on
+the lfv_sideband port into the key builder, which only revision B
+times), flat hold at FF inside the levels (+12.0 ps against +9.8 ps) and at
+the ports in shift mode (+1.6 ps at lfv_sideband against +22.2 ps), and the
+power on the workload (176.67 mW against 176.80 mW).
 
 Estimates
 ---------
@@ -362,7 +365,7 @@ from the netlist, the parasitics and the shift SDC.
 Open items
 ----------
 
-Both revisions of both partitions are signed off (run signoff_clean). The
+Both revisions of both partitions are signed off (run signoff_release). The
 top is not signed off in either revision while its IR items stand.
 
 - The sign-off command's IR item reads 6.32% on VDD and 7.17% to 7.18% on VSS
@@ -370,13 +373,13 @@ top is not signed off in either revision while its IR items stand.
   partition's whole power at a single node at the instance's centre. It is
   listed as a fault of the command. With the power spread over the pins, the
   project's own check reads 1.38% and 1.91%, so VSS has little margin left
-  (run signoff_clean, and the specification, Power grid and IR drop).
-- The key builder's FF hold is +7.9 ps in revision A, under the 10 ps that
-  the ECO stage aims at.
-- The figures in the tables above come from the runs recorded before the
-  release run, where they name atcam_top_route, lookup_slice_final or
-  key_builder_route. The release run's own figures are in the README and in
-  run signoff_clean.
+  (run signoff_release, the evidence in run signoff_clean, and the
+  specification, Power grid and IR drop).
+- Hold at FF is under the 10 ps that the ECO stage aims at in the key
+  builder's revision A (+7.8 ps) and in the top's revision B in shift mode
+  (+4.1 ps). Flat timing reads +6.9 ps at FF from the key builder into the
+  top.
+- The port skew at the result registers is 41.5 ps of the 44.4 ps allowed.
 - The DRC deck ran on a sample of each level's windows, and markers in rules
   that stock blocks also break are not judged.
 

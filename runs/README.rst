@@ -111,7 +111,7 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - 68a42f5
    * - `signoff_clean <signoff_clean.rst>`_
      - lookup_slice, key_builder
-     - release 1.0: clean rebuild, ECO stage with one-corner hold passes, whole sign-off of revisions A and B: SIGNOFF PASS
+     - clean rebuild with stages started one by one, ECO stage with one-corner hold passes, whole sign-off of revisions A and B: SIGNOFF PASS
      - 0 (worst +13.5 slice, +15.1 key builder)
      - 0
      - slice +36.8 at SS, +15.3 at FF; key builder +44.6, +7.9 (revision B +10.1)
@@ -121,7 +121,7 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - 2538109
    * - `signoff_clean <signoff_clean.rst>`_
      - atcam_top
-     - release 1.0: clean rebuild on the routed partition views, ECO stage with clock leaf split and one-corner hold passes, whole sign-off of revisions A and B: SIGNOFF OPEN on the ir 'tool:' rows in both revisions
+     - clean rebuild with stages started one by one, on the routed partition views, ECO stage with clock leaf split and one-corner hold passes, whole sign-off of revisions A and B: SIGNOFF OPEN on the ir 'tool:' rows (revision B FAIL, its rows added after its run began)
      - 0 (worst +57.5, estimate)
      - 0
      - +34.4 at SS, +11.2 at FF (estimate)
@@ -129,3 +129,23 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - 0 router markers, 0 judged DRC markers
      - die 482.76 x 241.38 um, 9,440 cells of its own
      - 2538109
+   * - `signoff_release <signoff_release.rst>`_
+     - lookup_slice, key_builder
+     - release 1.0: one make signoff from a clean checkout, both revisions: SIGNOFF PASS
+     - 0 (worst +13.5 slice, +15.1 key builder)
+     - 0
+     - slice +36.8 at SS, +15.3 at FF; key builder +44.6, +7.8 (revision B +10.0)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - slice 28,850 cells (revision B 28,877); key builder 34,736 (34,762)
+     - 2d67e2d
+   * - `signoff_release <signoff_release.rst>`_
+     - atcam_top
+     - release 1.0: one make signoff from a clean checkout, both revisions: SIGNOFF OPEN on the ir 'tool:' rows alone
+     - 0 (worst +30.7, estimate)
+     - 0
+     - +30.6 at SS, +14.4 at FF (revision B shift mode +4.1 at FF) (estimate)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - die 482.76 x 241.38 um, 9,523 cells of its own
+     - 2d67e2d

@@ -2,67 +2,67 @@ name,figure,value
 atcam_top,bench_cycles,27183
 atcam_top,bench_keys_per_cycle,1
 atcam_top,bench_latency_cycles,12
-atcam_top,cell_area_um2,1119.1
+atcam_top,cell_area_um2,1124.44
 atcam_top,core_area_um2,116268
 atcam_top,die_area_um2,116529
 atcam_top,excepted_endpoints,1752
 atcam_top,exceptions,21
-atcam_top,hold_slack_ns,0.011172
+atcam_top,hold_slack_ns,0.014395
 atcam_top,max_delays_ns,0.88889
 atcam_top,period_ns,0.88889
-atcam_top,power_mw,176.801
-atcam_top,setup_slack_ns,0.057537
+atcam_top,power_mw,176.802
+atcam_top,setup_slack_ns,0.030676
 atcam_top,synth_cells,4385
 atcam_top,timed_endpoints,8107
-atcam_top,wire_length_um,143862
+atcam_top,wire_length_um,142586
 atcam_top_revb,bench_cycles,27183
 atcam_top_revb,bench_keys_per_cycle,1
 atcam_top_revb,bench_latency_cycles,12
-atcam_top_revb,cell_area_um2,1119.1
+atcam_top_revb,cell_area_um2,1124.44
 atcam_top_revb,core_area_um2,116268
 atcam_top_revb,die_area_um2,116529
 atcam_top_revb,eco_cells,0
 atcam_top_revb,excepted_endpoints,1752
 atcam_top_revb,exceptions,21
-atcam_top_revb,hold_slack_ns,0.006209
+atcam_top_revb,hold_slack_ns,0.004081
 atcam_top_revb,max_delays_ns,0.88889
 atcam_top_revb,period_ns,0.88889
-atcam_top_revb,power_mw,176.671
-atcam_top_revb,setup_slack_ns,0.057537
+atcam_top_revb,power_mw,176.672
+atcam_top_revb,setup_slack_ns,0.030683
 atcam_top_revb,synth_cells,4385
 atcam_top_revb,timed_endpoints,8109
-atcam_top_revb,wire_length_um,143862
+atcam_top_revb,wire_length_um,142586
 key_builder,bench_cycles,27183
 key_builder,bench_keys_per_cycle,1
 key_builder,bench_latency_cycles,12
-key_builder,cell_area_um2,3776.29
+key_builder,cell_area_um2,3776.13
 key_builder,core_area_um2,8582.84
 key_builder,die_area_um2,9017.67
 key_builder,excepted_endpoints,0
 key_builder,exceptions,2
-key_builder,hold_slack_ns,0.007856
+key_builder,hold_slack_ns,0.007767
 key_builder,period_ns,0.88889
-key_builder,power_mw,7.11917
-key_builder,setup_slack_ns,0.015054
+key_builder,power_mw,7.11927
+key_builder,setup_slack_ns,0.015052
 key_builder,synth_cells,31003
 key_builder,timed_endpoints,9187
-key_builder,wire_length_um,268068
+key_builder,wire_length_um,268074
 key_builder_revb,bench_cycles,27183
 key_builder_revb,bench_keys_per_cycle,1
 key_builder_revb,bench_latency_cycles,12
-key_builder_revb,cell_area_um2,3778.87
+key_builder_revb,cell_area_um2,3778.71
 key_builder_revb,core_area_um2,8582.84
 key_builder_revb,die_area_um2,9017.67
 key_builder_revb,eco_cells,26
 key_builder_revb,excepted_endpoints,0
 key_builder_revb,exceptions,2
-key_builder_revb,hold_slack_ns,0.010092
+key_builder_revb,hold_slack_ns,0.01
 key_builder_revb,period_ns,0.88889
-key_builder_revb,power_mw,7.11826
-key_builder_revb,setup_slack_ns,0.015099
+key_builder_revb,power_mw,7.11836
+key_builder_revb,setup_slack_ns,0.015097
 key_builder_revb,synth_cells,31018
 key_builder_revb,timed_endpoints,9195
-key_builder_revb,wire_length_um,268223
+key_builder_revb,wire_length_um,268228
 lookup_slice,bench_cycles,27183
 lookup_slice,bench_keys_per_cycle,1
 lookup_slice,bench_latency_cycles,12

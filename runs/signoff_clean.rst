@@ -1,15 +1,15 @@
-Release 1.0: every level of both revisions from a clean build folder
-=====================================================================
+Every level of both revisions from a clean build folder, stage by stage
+=======================================================================
 
 We rebuilt every level of both revisions from the committed files into an
 empty build folder, ran ``signoff run`` on all six configurations and then
 the project's own checks on both hierarchies. The flow ran at a pinned 8
 threads for the partitions and 4 for the top. The stages are the targets that
-``make signoff`` runs (``make signoff-build``, ``signoff-run`` and
+``make signoff`` ran at that commit (``make signoff-build``, ``signoff-run`` and
 ``signoff-checks``), started one by one, partly side by side, while the fixes
 below were written. Several stages were stopped and run again, as listed, so
 this is not a single uninterrupted ``make signoff``. Each final database was
-made by the scripts as committed at the release commit, except that the
+made by the scripts as committed at commit 2538109, except that the
 partitions' revision B databases were built before two later changes to the
 ECO stage's hold pass (a slew check at SS and its log line), which found
 nothing to repair on either partition and leave their databases as they are.

@@ -10,37 +10,35 @@ builder partition, four lookup slice partitions and a top, with 33 SRAM macros.
 
 ![atcam_top routed](runs/atcam_top_route.png)
 
-*The routed top with both partitions merged (run atcam_top_route): the key
+*The routed top with both partitions merged (run signoff_release): the key
 builder in the west column over the top's SW region, the four slices around
 the horizontal spine, M2 to M7 shown.*
 
 ## Status
 
-Release 1.0 is commit 2538109: its RTL, patches, constraints, flow and
-sign-off configurations built the run below, and the commits after it change
-only documents, run records, runs/signoff.csv and signoff/pending. RTL is frozen at 1a2ecc4
-(specification, RTL freeze), and the two late changes are made as revision
-B by scripts on the routed revision A databases (specification, Late changes
-(revision B)). Every level of both revisions was rebuilt from the committed
-files into an empty build folder and signed off in the run recorded in
-runs/signoff_clean.rst, which lists the stages, their times, the restarts and
-what failed on the way.
+Release 1.0 is commit 2d67e2d. From a clean checkout of it, with an empty
+build folder, one `make signoff` rebuilt every level of both revisions to GDS
+and signed them off in 4 hours 22 minutes without a restart (runs/signoff_release.rst,
+with the time of every stage). The commits after it change only documents,
+run records, runs/signoff.csv and the layout picture. RTL is frozen at
+1a2ecc4 (specification, RTL freeze), and the two late changes are made as
+revision B by scripts on the routed revision A databases (specification, Late
+changes (revision B)).
 
 | Configuration | Sign-off verdict |
 |---|---|
 | lookup_slice | SIGNOFF PASS |
 | key_builder | SIGNOFF PASS |
-| atcam_top | SIGNOFF OPEN: 28 checks pass; ir open on its 'tool:' rows |
+| atcam_top | SIGNOFF OPEN: 28 checks pass, ir open on its 'tool:' rows |
 | lookup_slice_revb | SIGNOFF PASS |
 | key_builder_revb | SIGNOFF PASS |
-| atcam_top_revb | SIGNOFF FAIL on ir alone, 29 checks pass: its 'tool:' rows went into signoff/pending after this run had started, so the run did not read them as open |
+| atcam_top_revb | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' rows |
 
-The partitions of both revisions are signed off. The top is not signed off
-in either revision while its ir rows stand in signoff/pending, and its
-revision B run has not yet been repeated with those rows in place: the command
-draws each partition's whole power at a single node at the instance's
-centre, and the project's own IR check, with the same power spread over the
-pins, stands in for it (below).
+The partitions of both revisions are signed off. The top is not signed off in
+either revision while its ir rows stand in signoff/pending: the command draws
+each partition's whole power at a single node at the instance's centre, and
+the project's own IR check, with the same power spread over the pins, stands
+in for it (below). Every own check passes on both hierarchies.
 
 Closed:
 - RTL of every level at full size (ENTRIES_PER_ROW = 2, 33 macros), with the
@@ -54,47 +52,65 @@ Closed:
 - The flat setup miss on two scan inputs into the east pair: the func SDC
   leaves the setup of scan_in untimed, with its reason and proof
   (doc/constraints.rst, Exceptions).
-- Own checks on both hierarchies: flat timing in both modes at SS and FF, insertion and skew, scan shift through every chain, four-state reset on the RTL and every netlist, layout targets, and the top's IR drop with partition power spread over the pins.
+- Own checks on both hierarchies: flat timing in both modes at SS and FF,
+  insertion and skew, scan shift through every chain, four-state reset on the
+  RTL and every netlist, layout targets, and the top's IR drop with partition
+  power spread over the pins.
+- Hand-off views of both revisions of every level (`make handoff`), written
+  from the release run's databases.
 - CI: bench, mutants and coverage on every level, revision B's lock, design
   and bench, the slice through global placement and every level's early run.
 
 Open:
 - The top's ir items in both revisions ('tool:' rows in signoff/pending):
-  sign-off reads 6.32% on VDD and 7.18% on VSS against the top's 2.0% (revision B 6.32% and 7.17%), because it draws each partition's whole power at a single node at the instance's centre, as its own voltage file shows; `make ir-partitions`, with the same power spread over the pins, reads 1.38% and 1.91% and stands in for it. The evidence is in runs/signoff_clean.rst.
-- The key builder's FF hold is +7.9 ps against the 10 ps that the ECO
-  stage aims at. The pass repaired to 10 ps on its own extraction, and the
-  final extraction reads less.
+  sign-off reads 6.32% on VDD and 7.18% on VSS against the top's 2.0%
+  (revision B 6.32% and 7.17%), because it draws each partition's whole power
+  at a single node at the instance's centre, as its own voltage file shows
+  (runs/signoff_clean.rst). `make ir-partitions`, with the same power spread
+  over the pins, reads 1.38% and 1.91% and stands in for it. Tried again alone
+  before the release run, the item read the same.
+- Hold at FF is thinner than the 10 ps that the ECO stage aims at in two
+  places: the key builder's own +7.8 ps (the pass reached +10.3 ps on its own
+  extraction, and the final extraction reads less), and the top's revision B
+  in shift mode, +4.1 ps from the lfv_sideband port, which flat timing reads
+  as +1.6 ps. Flat timing at FF reads +6.9 ps from the key builder into the
+  top. All are met.
+- Revision B's slice bench leaves one mutant that revision A's catches:
+  a wrong correction in the decoder of entry 1, group 1
+  (`syndrome == POSITION` with syndrome bit 1 stuck at 1). Revision A kills
+  it with the ecc_mask run, which revision B's bench list leaves out, with
+  rewrite, to stay within the command's twelve runs for revb_ecc and revb_l4.
+  A revision B run that holds both sweeps is the better test; it is not
+  written yet.
 - Cell counts stay above the plan's estimates, as derived in the
   specification (Measured at first synthesis): key builder 31,003
   synthesized against about 22,000, slice 23,890.
-- `make handoff` was run on the revision A levels and the revision B
-  partitions before the top's final revision B database existed.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
 | Throughput | 1 key per cycle | 1.000 | 1.000 |
 | Latency | at most 16 cycles | 12 cycles | 12 cycles |
 | Cells, slice | about 22,000 (24,000 derived) | 23,890 synthesized, 28,850 placed | 28,877 placed (27 added) |
-| Cells, key builder | about 22,000 (31,000 derived) | 31,003 synthesized, 34,738 placed | 34,764 placed (26 added) |
-| Cells, top of its own | about 10,000 | 4,385 synthesized, 9,440 placed | 9,440 placed (the same database) |
+| Cells, key builder | about 22,000 (31,000 derived) | 31,003 synthesized, 34,736 placed | 34,762 placed (26 added) |
+| Cells, top of its own | about 10,000 | 4,385 synthesized, 9,523 placed | 9,523 placed (the same database) |
 | Late change cells | at most 300 added or resized, 1% moved | | slice 27 and 0, key builder 26 and 0, top 0 and 0 |
 | SRAM macros | 33 | 33 | 33 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 29, 20; key builder 30, 20; top 29, 20 | in each run's sign-off |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 29, 20; key builder 30, 20; top 29, 20 | slice 28, 20; key builder 30, 20; top 29, 20 |
 | Coverage | 90% lines and branches | 100% on every level | 100% on every level |
-| Setup at SS | met | slice +13.5 ps, key builder +15.1 ps, top +57.5 ps | slice +13.5 ps, key builder +15.1 ps, top +57.5 ps |
-| Hold at SS, FF | met | slice +36.8, +15.3 ps; key builder +44.6, +7.9 ps; top +34.4, +11.2 ps | slice +36.8, +15.3 ps; key builder +44.7, +10.1 ps; top +34.4, +11.2 ps (shift mode at FF +6.2 ps) |
-| Flat timing | met | met: setup +13.3 ps inside the levels, +125.9 ps across, +28.3 ps at the ports at SS; hold +9.9 ps inside and +9.1 ps across at FF | met: setup +13.3 ps inside, +125.9 ps across at SS; hold +12.1 ps inside and +9.1 ps across at FF |
-| Insertion, skew | 595 ps, 100 ps at SS | clk 482.8 to 564.0 ps, skew 81.3 ps (ring_clk 529.1 to 537.9 ps) | clk 482.8 to 564.0 ps, skew 81.3 ps |
+| Setup at SS | met | slice +13.5 ps, key builder +15.1 ps, top +30.7 ps | slice +13.5 ps, key builder +15.1 ps, top +30.7 ps |
+| Hold at SS, FF | met | slice +36.8, +15.3 ps; key builder +44.6, +7.8 ps; top +30.6, +14.4 ps | slice +36.8, +15.3 ps; key builder +44.7, +10.0 ps; top +30.6, +14.4 ps (shift mode at FF +4.1 ps) |
+| Flat timing | met | met: setup +13.3 ps inside the levels, +172.7 ps across, +14.3 ps at the ports at SS; hold +9.8 ps inside and +6.9 ps across at FF | met: setup +13.3 ps inside, +172.7 ps across, +15.1 ps at the ports at SS; hold +12.0 ps inside and +6.9 ps across at FF; in shift mode +1.6 ps at FF on lfv_sideband |
+| Insertion, skew | 595 ps, 100 ps at SS | clk 472.0 to 549.6 ps, skew 77.6 ps (ring_clk 515.9 to 534.3 ps) | clk 472.0 to 549.6 ps, skew 77.6 ps |
 | Starting utilization | slice 46%, key builder 50% | 45.16%, 50.31% | same databases |
 | Outline, channels | 2:1, at most 12 um | 482.76 x 241.38 um (2.0000:1), channels 11.664 and 11.880 um | same |
-| SLVT share, decaps counted | at most 32% per level | slice 4.05%, key builder 0.65%, top 1.13% | slice, key builder as A; top 1.13% |
-| Static IR drop | 1% in a partition, 2% at the top | slice 0.43%, key builder 0.37%; top 6.32% VDD, 7.18% VSS in sign-off (one node a partition); 1.38%, 1.91% spread over the pins | slice 0.43%, key builder 0.37%; top 6.32% VDD, 7.17% VSS in sign-off; 1.38%, 1.91% spread |
+| SLVT share, decaps counted | at most 32% per level | slice 4.05%, key builder 0.64%, top 1.09% | slice 4.04%, key builder 0.63%, top 1.09% |
+| Static IR drop | 1% in a partition, 2% at the top | slice 0.43%, key builder 0.37%; top 6.32% VDD, 7.18% VSS in sign-off (one node a partition); 1.38%, 1.91% spread over the pins | as revision A; top 6.32% VDD, 7.17% VSS in sign-off; 1.38%, 1.91% spread |
 | Scan chains | flushed, at most 1,000 flops | 24 top chains and 4 per partition flushed at 100 MHz | 24 top chains and 4 per partition flushed, the key builder's two new flops included |
 | Four-state reset | no control output unknown | RTL and every netlist | RTL and every netlist |
 
-Every figure comes from runs/signoff_clean.rst, made at commit 2538109. Figures
-at the top rest on the partitions' views and on the typical-only SRAM models,
-and are estimates; flat timing reads every level's own netlist and
+Every figure comes from runs/signoff_release.rst, made at commit 2d67e2d.
+Figures at the top rest on the partitions' views and on the typical-only SRAM
+models, and are estimates; flat timing reads every level's own netlist and
 extraction.
 
 ## Layout of the repository
@@ -140,10 +156,12 @@ own checks on both hierarchies (`make check-layout flat-timing clock-skew
 scan-shift reset-x ir-partitions`, and the same with `LEVEL_SUFFIX=_revb`).
 Each stage starts once the stages that it reads are done, up to four at
 once, each logged in build/logs, and the target ends with every stage's exit
-status. It runs outside CI and takes about four hours: in the recorded run the partitions
-took 50 minutes to GDS, their ECO stages 20 minutes each, the top 55 minutes
-and its ECO stage 20, each revision B script 15 minutes, and each sign-off
-run 20 minutes for a partition and 35 for the top (runs/signoff_clean.rst).
+status. It runs outside CI and took 4 hours 22 minutes in the release run
+(runs/signoff_release.rst): the partitions 54 and 81 minutes to GDS with
+their ECO stages, the top 53 minutes on their views, the revision B scripts
+32 minutes for both partitions and 8 for the top, each sign-off run 15 to 20
+minutes for a partition and 68 for the top, and the own checks 30 minutes a
+revision.
 `SIGNOFF_RECORD=--record` renews runs/signoff.csv. Each own check writes its
 miss into signoff/pending under a key without a colon, and clears it when it
 passes. `make handoff` writes the hand-off views of both revisions under
