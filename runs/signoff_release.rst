@@ -117,7 +117,8 @@ The command's last lines::
    SIGNOFF PASS key_builder_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN atcam_top_revb (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
 
-The top's only open item in both revisions::
+The top's only open item, here from revision B's run (revision A's read
+6.3246% and 7.1796% at the same nodes)::
 
    OPEN  ir           0 of 2 items passed, 699 s
          fail drop/VDD: 6.3201 % (at most 2), 44.2 mV at u_slice1 (177.984, 45.447) [open: tool: ...]
