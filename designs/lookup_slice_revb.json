@@ -37,12 +37,12 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
+      "+test=rewrite",
       "+test=clk_reset",
       "+test=ring_reset",
       "+test=ordering",
       "+test=errors",
       "+test=registers",
-      "+test=ecc_sweep",
       "+test=keys",
       "+test=scan",
       "+test=entry_reset",

@@ -1062,10 +1062,10 @@ Revision B is checked as revision A is, and in addition:
   RTL, because Yosys mapped the unchanged SEC-DED decoders of the copy to other
   XOR trees, and the proof then left their 128-input parity bits undecided
 - the bench on the patched RTL and on the netlist, with the revision B tests
-  of both changes and ten of the twelve revision A runs, checked against
-  revision B's results. The sign-off command takes at most twelve runs, so
-  rewrite and ecc_mask, whose results are the same in both revisions, run on
-  revision A only.
+  of both changes and every revision A run, checked against revision B's
+  results. The sign-off command takes at most twelve runs, so the steps of
+  ecc_sweep and ecc_mask run inside revb_ecc, after its own, and not as runs
+  of their own.
 - a [frozen] comparison of each edited database against revision A's routed
   database
 - the scan shift simulation through the chains that took the new flops

@@ -1034,12 +1034,11 @@ def double_plants(codewords):
     return plants
 
 
-def sweep_start(name, rng):
-    """A run in which every table reads one row through descriptor 0, and the
-    slice key is vector bits 159:0."""
-    program = Program(name, 1)
+def sweep_tables(program, model, rng):
+    """Load tables in which every table reads one row through descriptor 0
+    and the slice key is vector bits 159:0, and return the lookup of a
+    slice key."""
     filler = random_bits(rng, 512) & ~((1 << 160) - 1)
-    model = start(program)
     program.load(model, pack_profile([ProfileByte(1, k) for k in range(32)]), 8,
                  commit_word(KIND_PROFILE, address=SWEEP_PROFILE))
     for t in range(TABLES):
@@ -1050,7 +1049,7 @@ def sweep_start(name, rng):
     def look(skey):
         return program.lookup([model], filler | skey, SWEEP_PROFILE)
 
-    return program, model, look
+    return look
 
 
 def sweep_rows(program, model, front, back, swept):
@@ -1093,6 +1092,14 @@ def sweep_singles(program, model, rule, other, plant_lookups, ending):
 
 
 def ecc_sweep(base, rng):
+    del base
+    program = Program("ecc_sweep", 1)
+    model = start(program)
+    corrections(program, model, rng)
+    return program
+
+
+def corrections(program, model, rng):
     """Every data bit of every codeword instance corrected, and uncorrectable
     double errors for each syndrome bit.
 
@@ -1100,8 +1107,7 @@ def ecc_sweep(base, rng):
     b alone, and a lost correction of either bit of pair b turns that miss
     into a hit. The key E itself shows a value bit flipped anywhere. Entry F
     differs from E in two pairs and never matches a sweep key."""
-    del base
-    program, model, look = sweep_start("ecc_sweep", rng)
+    look = sweep_tables(program, model, rng)
     ones = (1 << 160) - 1
     value = random_bits(rng, 160)
     rule = Entry(value, ones, random_bits(rng, 16), rng.randrange(512), 1)
@@ -1166,18 +1172,24 @@ def ecc_sweep(base, rng):
                 program.end_block()
                 assert not any(r.hit or r.error for r in look(value)[0])
                 program.end_group()
-    print("ecc_sweep: {} double errors".format(len(doubles)))
-    return program
+    print("{}: {} double errors".format(program.name, len(doubles)))
 
 
 def ecc_mask(base, rng):
+    del base
+    program = Program("ecc_mask", 1)
+    model = start(program)
+    mask_corrections(program, model, rng)
+    return program
+
+
+def mask_corrections(program, model, rng):
     """The sweep of ecc_sweep with an entry that cares for no key bit.
 
     The key differs from the entry's value in every bit, so a mask bit that a
     wrong correction sets anywhere in the entry turns the hit into a miss.
     The other entry cares for every bit and never matches the key."""
-    del base
-    program, model, look = sweep_start("ecc_mask", rng)
+    look = sweep_tables(program, model, rng)
     value = random_bits(rng, 160)
     key = ~value & ((1 << 160) - 1)
     rule = Entry(value, 0, random_bits(rng, 16), rng.randrange(512), 1)
@@ -1191,7 +1203,6 @@ def ecc_mask(base, rng):
     plant_lookups(None, None)
     program.end_group()
     sweep_singles(program, model, rule, other, plant_lookups, lambda *args: None)
-    return program
 
 
 # KEY READOUT
@@ -1396,7 +1407,7 @@ def scan(base, rng):
 
 
 # REVISION B
-# Each run stands on its own tables and random source, so it can be
+# Each run stands on its own tables and random sources, so it can be
 # generated alone.
 REVB_PROFILE = 5
 REVB_ROWS = (40, 100, 160, 220)   # the erroneous row, with the clean row beside it at + 1
@@ -1406,14 +1417,25 @@ DOUBLE_ERRORS = ((3, 5), (0, 77), (1, 2), (64, 127), (4, 100), (16, 32))
 
 
 def revb_ecc(base, rng):
+    """The uncorrectable rows of revision B, then the steps of ecc_sweep and
+    ecc_mask, each drawn from the random source of its own run, so that
+    revision B repeats both sweeps of revision A within one run."""
+    del base
+    program = Program("revb_ecc", 1, "B")
+    model = start(program)
+    uncorrectable_rows(program, model, rng)
+    corrections(program, model, run_random("ecc_sweep"))
+    mask_corrections(program, model, run_random("ecc_mask"))
+    return program
+
+
+def uncorrectable_rows(program, model, rng):
     """Double errors in the row of a hit, in each of the six codewords, on
     revision B. Entry 0 (rule X) and entry 1 (rule Y) match key K0, K1
     matches Y alone and K2 neither. Every table takes its error in another
     codeword at each step, and a clean row sits beside the erroneous one,
     so the lookups of a group alternate between the two back to back. The
     last step reads rows whose entry 1 was never written."""
-    del base
-    program = Program("revb_ecc", 1, "B")
     filler = random_bits(rng, 512) & ~((1 << 160) - 1)
     value = random_bits(rng, 160) & ~(1 << ROW_BIT | 1 << DESCRIPTOR_BIT)
     free = [b for b in range(160) if b not in (ROW_BIT, DESCRIPTOR_BIT)]
@@ -1425,7 +1447,6 @@ def revb_ecc(base, rng):
              for care, index in ((care_x, 301), (care_y, 302))]
     keys = {"K0": value, "K1": value ^ 1 << only_x, "K2": value ^ 1 << both}
 
-    model = start(program)
     program.load(model, pack_profile([ProfileByte(1, k) for k in range(32)]), 8,
                  commit_word(KIND_PROFILE, address=REVB_PROFILE))
     config = pack_config(SliceConfig(list(range(20)), [DESCRIPTOR_BIT] + [200] * 6))
@@ -1519,7 +1540,6 @@ def revb_ecc(base, rng):
             flagged += sum(r.hit and r.error for r in base_results)
     program.end_group()
     print("revb_ecc: {} results that revision A reports as flagged hits".format(flagged))
-    return program
 
 
 L4_PROFILES = {"on": 10, "off": 11, "other": 12, "rewrite": 13}
@@ -1628,6 +1648,10 @@ def revb_l4(base, rng):
     return program
 
 
+def run_random(name):
+    return random.Random("{}-{}".format(SEED, name))
+
+
 def main():
     os.makedirs(OUTPUT, exist_ok=True)
     names = sys.argv[1:]
@@ -1637,7 +1661,7 @@ def main():
     for run in runs:
         if names and run.__name__ not in names:
             continue
-        program = run(base, random.Random("{}-{}".format(SEED, run.__name__)))
+        program = run(base, run_random(run.__name__))
         program.write_files()
         print("{}: {} ring requests, {} lookups, {} states".format(
             program.name, len(program.ring), len(program.lookups), program.states))

@@ -60,6 +60,12 @@ Closed:
   from the release run's databases.
 - CI: bench, mutants and coverage on every level, revision B's lock, design
   and bench, the slice through global placement and every level's early run.
+- Revision B's bench catches what revision A's does. revb_ecc repeats every
+  step of ecc_sweep and ecc_mask after its own, from the same vectors, so
+  rewrite is back among revision B's twelve runs. The wrong correction in the
+  decoder of entry 1, group 1 (mutant 8 of the slice) is caught there, and the
+  slice catches 29 of 30 and 20 of 20 mutants in both revisions (signoff run
+  --only bench,mutants on lookup_slice_revb).
 
 Open:
 - The top's ir items in both revisions ('tool:' rows in signoff/pending):
@@ -75,13 +81,6 @@ Open:
   in shift mode, +4.1 ps from the lfv_sideband port, which flat timing reads
   as +1.6 ps. Flat timing at FF reads +6.9 ps from the key builder into the
   top. All are met.
-- Revision B's slice bench leaves one mutant that revision A's catches:
-  a wrong correction in the decoder of entry 1, group 1
-  (`syndrome == POSITION` with syndrome bit 1 stuck at 1). Revision A kills
-  it with the ecc_mask run, which revision B's bench list leaves out, with
-  rewrite, to stay within the command's twelve runs for revb_ecc and revb_l4.
-  A revision B run that holds both sweeps is the better test; it is not
-  written yet.
 - Cell counts stay above the plan's estimates, as derived in the
   specification (Measured at first synthesis): key builder 31,003
   synthesized against about 22,000, slice 23,890.
@@ -95,7 +94,7 @@ Open:
 | Cells, top of its own | about 10,000 | 4,385 synthesized, 9,523 placed | 9,523 placed (the same database) |
 | Late change cells | at most 300 added or resized, 1% moved | | slice 27 and 0, key builder 26 and 0, top 0 and 0 |
 | SRAM macros | 33 | 33 | 33 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 29, 20; key builder 30, 20; top 29, 20 | slice 28, 20; key builder 30, 20; top 29, 20 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 29, 20; key builder 30, 20; top 29, 20 | slice 29, 20; key builder 30, 20; top 29, 20 (slice rerun after the revb_ecc change) |
 | Coverage | 90% lines and branches | 100% on every level | 100% on every level |
 | Setup at SS | met | slice +13.5 ps, key builder +15.1 ps, top +30.7 ps | slice +13.5 ps, key builder +15.1 ps, top +30.7 ps |
 | Hold at SS, FF | met | slice +36.8, +15.3 ps; key builder +44.6, +7.8 ps; top +30.6, +14.4 ps | slice +36.8, +15.3 ps; key builder +44.7, +10.0 ps; top +30.6, +14.4 ps (shift mode at FF +4.1 ps) |
