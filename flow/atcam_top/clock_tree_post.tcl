@@ -11,7 +11,6 @@ set block [ord::get_db_block]
 # least. ring_clk takes the same target, because the ring neighbors' edge is
 # also 500 ps after the pin at SS.
 set leaf_target 480            ;# ps at SS, 20 ps under the east output registers' limit
-set ::pad_master BUFx2_ASAP7_75t_SL ;# SLVT, as the partitions' trees
 
 # The partition views carry each level's measured mean insertion at each
 # corner. A view written before the level's tree is ideal inside, so its
@@ -195,7 +194,7 @@ proc balance {points pairs sinks insertion leaf_target title} {
       set count [best_count [dict get $arrivals $inst] [dict get $targets $inst] $step]
       for {set pad 0} {$pad < $count} {incr pad} {
         set input [$inst findITerm A]
-        add_clock_buffer $::pad_master clock_pad[incr ::pads] [lrange [pin_location $input] 1 2] \
+        add_clock_buffer $::pad_buffer clock_pad[incr ::pads] [lrange [pin_location $input] 1 2] \
           [list [pin_location $input]] [$input getNet]
       }
       if {$count > 0} {
@@ -207,7 +206,7 @@ proc balance {points pairs sinks insertion leaf_target title} {
     if {[dict size $added] == 0} {
       break
     }
-    detailed_placement -max_displacement $::env(LEGALIZER_REACH)
+    legalize
     set previous $arrivals
     set arrivals [arrivals $points $sinks]
     set targets [targets $points $pairs $arrivals $insertion $leaf_target]
@@ -269,17 +268,6 @@ set ring_edge [neighbor_edge ring_clk]
 unset ::env(SIGNOFF_ROLE)
 set_input_delay -clock clk -min $clk_edge [get_ports {lfv_valid lfv_data[*] lfv_profile[*] lfv_sideband}]
 set_input_delay -clock ring_clk -min $ring_edge [get_ports {ring_in_valid ring_in_data[*]}]
-estimate_parasitics -placement
-report_clock_skew
-report_tns
-report_wns
-report_worst_slack -min
 
 # SETUP AND HOLD REPAIR
-repair_timing_helper
-detailed_placement -max_displacement $::env(LEGALIZER_REACH)
-check_placement -verbose
-estimate_parasitics -placement
-report_tns
-report_wns
-report_worst_slack -min
+repair_built_tree

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. common clock_tree.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -12,178 +14,10 @@ set dbu [$block getDbUnitsPerMicron]
 # after their target. Settings are global because the flow sources this
 # file inside a procedure.
 set ::trunk_buffer BUFx24_ASAP7_75t_SL
-set ::leaf_buffer BUFx12f_ASAP7_75t_SL
-set ::spread_buffer BUFx16f_ASAP7_75t_SL
-set ::leaf_limit 32              ;# clock pins on one leaf buffer
-set ::leaf_span [expr {30 * $dbu}]
-set ::spread_limit 8             ;# leaves on one spreading buffer
-set ::spread_span [expr {90 * $dbu}]
-set ::branch_limit 6             ;# gates or stand-ins on one branch buffer
-set ::branch_span [expr {50 * $dbu}]
 set ::trunk_step 100.0           ;# um, at most, between trunk buffers
 
 proc floorplan {name} {
   return [[odb::dbDoubleProperty_find [ord::get_db_block] floorplan_$name] getValue]
-}
-
-proc pin_location {iterm} {
-  set box [$iterm getBBox]
-  return [list $iterm [$box xCenter] [$box yCenter]]
-}
-
-# Splits pins at the median of their longer side until every part holds at
-# most limit pins within span on both sides.
-proc split_pins {pins limit span} {
-  set xs [lsort -integer [lmap pin $pins {lindex $pin 1}]]
-  set ys [lsort -integer [lmap pin $pins {lindex $pin 2}]]
-  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
-  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $pins] == 1 || ([llength $pins] <= $limit && $width <= $span && $height <= $span)} {
-    return [list $pins]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-                 [split_pins [lrange $sorted $half end] $limit $span]]
-}
-
-proc centre {pins} {
-  set x 0
-  set y 0
-  foreach pin $pins {
-    incr x [lindex $pin 1]
-    incr y [lindex $pin 2]
-  }
-  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
-}
-
-# Adds a clock buffer at a point, which detailed placement legalizes, and
-# moves the given pins onto its output. An empty input net leaves the input
-# open.
-proc add_clock_buffer {master name point pins input_net} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  lassign $point x y
-  $inst setLocation [expr {54 * ($x / 54)}] [expr {270 * ($y / 270)}]
-  $inst setPlacementStatus PLACED
-  if {$input_net ne ""} {
-    [$inst findITerm A] connect $input_net
-  }
-  set output [odb::dbNet_create $block ${name}_clk]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  foreach pin $pins {
-    set iterm [lindex $pin 0]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  return $inst
-}
-
-proc input_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend pins [pin_location $iterm]
-    }
-  }
-  return $pins
-}
-
-proc place_beside {inst iterm} {
-  lassign [lrange [pin_location $iterm] 1 2] x y
-  $inst setLocation [expr {54 * ($x / 54)}] [expr {270 * ($y / 270)}]
-}
-
-# Leaves for a set of pins, and spreading buffers that gather up to eight
-# leaves within 90 um. Returns the spreading buffers, whose inputs are left
-# for the caller to connect.
-proc build_spreads {pins} {
-  set leaf_inputs {}
-  foreach cluster [split_pins $pins $::leaf_limit $::leaf_span] {
-    set leaf [add_clock_buffer $::leaf_buffer clock_leaf[incr ::clock_leaves] [centre $cluster] $cluster ""]
-    lappend leaf_inputs [pin_location [$leaf findITerm A]]
-  }
-  set spreads {}
-  foreach cluster [split_pins $leaf_inputs $::spread_limit $::spread_span] {
-    lappend spreads [add_clock_buffer $::spread_buffer clock_spread[incr ::clock_spreads] \
-      [centre $cluster] $cluster ""]
-  }
-  return $spreads
-}
-
-# Sorts the sinks of a clock net into clock gates, partition clock pins and
-# free-running register clock pins.
-proc clock_sinks {net} {
-  set sinks [dict create gates {} partitions {} flops {}]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[string match ICG* [$master getName]]} {
-      dict lappend sinks gates [$iterm getInst]
-    } elseif {[$master isBlock]} {
-      dict lappend sinks partitions $iterm
-    } else {
-      dict lappend sinks flops [pin_location $iterm]
-    }
-  }
-  return $sinks
-}
-
-# Local trees of the top's own registers, as in the partitions: gate (or a
-# stand-in buffer), spreading buffer and leaf. A gated net can span the SW
-# region, so each spreading buffer gets a copy of its gate on the same
-# enable. Returns the input pins of the gates and stand-ins, for the branch
-# buffers to gather.
-proc build_local_trees {root_net gates flops} {
-  set block [ord::get_db_block]
-  set branch_loads {}
-  foreach gate $gates {
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set spreads [build_spreads [input_pins $gated_net]]
-    set spread [lindex $spreads 0]
-    [$spread findITerm A] connect $gated_net
-    place_beside $gate [$spread findITerm A]
-    lappend branch_loads [pin_location [$gate findITerm CLK]]
-    foreach spread [lrange $spreads 1 end] {
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split[incr ::gate_copies]"]
-      foreach pin {CLK ENA SE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set copy_net [odb::dbNet_create $block "[$gated_net getName]_split$::gate_copies"]
-      $copy_net setSigType CLOCK
-      [$copy findITerm GCLK] connect $copy_net
-      [$spread findITerm A] connect $copy_net
-      place_beside $copy [$spread findITerm A]
-      $copy setPlacementStatus PLACED
-      lappend branch_loads [pin_location [$copy findITerm CLK]]
-    }
-  }
-  if {[llength $flops] == 0} {
-    return $branch_loads
-  }
-  foreach pins [split_pins $flops $::branch_limit $::branch_span] {
-    foreach spread [build_spreads $pins] {
-      set stand_in [add_clock_buffer $::leaf_buffer clock_free[incr ::clock_stand_ins] \
-        [lrange [pin_location [$spread findITerm A]] 1 2] {} $root_net]
-      [$spread findITerm A] connect [[$stand_in findITerm Y] getNet]
-      lappend branch_loads [pin_location [$stand_in findITerm A]]
-    }
-  }
-  return $branch_loads
-}
-
-# Branch buffers over up to six gates or stand-ins within 50 um, with their
-# inputs left open.
-proc build_branches {clock branch_loads} {
-  set branches {}
-  foreach cluster [split_pins $branch_loads $::branch_limit $::branch_span] {
-    set name clock_${clock}_branch[incr ::clock_branches]
-    lappend branches [add_clock_buffer $::trunk_buffer $name [centre $cluster] $cluster ""]
-  }
-  return $branches
 }
 
 proc distance {inst x y} {
@@ -211,15 +45,10 @@ set clk_net [[$block findBTerm clk] getNet]
 set ring_net [[$block findBTerm ring_clk] getNet]
 set clk_sinks [clock_sinks $clk_net]
 set ring_sinks [clock_sinks $ring_net]
-set ::clock_leaves 0
-set ::clock_spreads 0
-set ::clock_stand_ins 0
-set ::clock_branches 0
-set ::gate_copies 0
 
 set slice_pins {}
 set builder_pin ""
-foreach iterm [dict get $clk_sinks partitions] {
+foreach iterm [dict get $clk_sinks macros] {
   if {[[[$iterm getInst] getMaster] getName] eq "key_builder"} {
     set builder_pin $iterm
   } else {
@@ -231,10 +60,14 @@ if {$builder_pin eq "" || [llength $slice_pins] != 4} {
 }
 
 # LOCAL TREES
-set clk_branches [build_branches clk \
-  [build_local_trees $clk_net [dict get $clk_sinks gates] [dict get $clk_sinks flops]]]
-set ring_branches [build_branches ring_clk \
-  [build_local_trees $ring_net [dict get $ring_sinks gates] [dict get $ring_sinks flops]]]
+# The top's own registers get the partitions' local stages. The synthesized
+# gates are kept, and the branch inputs are joined to the trunk below.
+set clk_loads [build_local_trees $clk_net [dict get $clk_sinks gates] \
+  [register_groups [dict get $clk_sinks flops]] ""]
+set clk_branches [build_branches clock_clk_branch $clk_loads ""]
+set ring_loads [build_local_trees $ring_net [dict get $ring_sinks gates] \
+  [register_groups [dict get $ring_sinks flops]] ""]
+set ring_branches [build_branches clock_ring_clk_branch $ring_loads ""]
 
 # TRUNK POINTS
 # North from the clock pin to the middle of the spine, then east in steps of

@@ -1,27 +1,9 @@
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source [file join [file dirname [info script]] .. common load_corner.tcl]
 
-# One corner per session, as sign-off times them.
-set corner $::env(RUN_CORNER)
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $library
-}
-read_db $::env(RESULTS_DIR)/$::env(RUN_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
-
-set spef [file rootname $::env(RESULTS_DIR)/$::env(RUN_ODB)].spef
-if {[file exists $spef]} {
-  read_spef $spef
-  set parasitics "extracted"
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-  set parasitics "global route"
-} else {
-  estimate_parasitics -placement
-  set parasitics "placement"
-}
+set parasitics [load_parasitics [file rootname $::env(RESULTS_DIR)/$::env(RUN_ODB)].spef]
 
 # Arrivals are taken midway between early and late, as the partitions'
 # insertions were measured when their views were written.

@@ -45,7 +45,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEW_DIR)/key_builder/key_builder
                         $(VIEW_DIR)/lookup_slice/lookup_slice_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEW_DIR)/key_builder/key_builder_ff.lib \
                         $(VIEW_DIR)/lookup_slice/lookup_slice_ff.lib
-export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/parasitics.tcl
+export LAYER_PARASITICS_FILE = $(PROJECT)/flow/common/parasitics.tcl
+# The clock nets route on M5 and M6 only, so their wire estimate takes M6's
+# RC, between the trunk's and the leaves'.
+export CLOCK_WIRE_LAYER      = M6
 # Sign-off holds clock pin slew to 60 ps at TT, which the ECO stage checks.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(VIEW_DIR)/key_builder/key_builder_tt.lib \
                            $(VIEW_DIR)/lookup_slice/lookup_slice_tt.lib

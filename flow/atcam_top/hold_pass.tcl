@@ -1,5 +1,4 @@
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source [file join [file dirname [info script]] .. common load_corner.tcl]
 
 # Hold repair at one corner, with the level's own constraints as sign-off
 # reads them at that corner. The flow's two-corner sessions hold the inputs
@@ -7,11 +6,6 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 # arrival at FF (RUN_CORNER=fast) and the outputs against the 500 ps edge at
 # SS (RUN_CORNER=slow with SIGNOFF_ROLE=slow). It writes the stage's
 # database again.
-set corner $::env(RUN_CORNER)
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $library
-}
-read_db $::env(RESULTS_DIR)/$::env(RUN_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)

@@ -1,13 +1,13 @@
+source [file join [file dirname [info script]] .. common scan.tcl]
+
 set block [ord::get_db_block]
-set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # FLOP REPLACEMENT
 # Every flop but the synchronizer stages becomes an SDFH with the same QN, so
 # no chain passes through a crossing. The netlist is flat, so those stages
 # are found by the sync_2ff register names, where synthesis names the second
-# stage after the output it drives. SI stays open until the chains
-# are stitched after global placement.
+# stage after the output it drives.
 set replaced 0
 set kept 0
 foreach inst [$block getInsts] {
@@ -20,18 +20,7 @@ foreach inst [$block getInsts] {
     incr kept
     continue
   }
-  set nets [dict create]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $inst
-  set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
-  dict for {pin net} $nets {
-    [$scan_flop findITerm $pin] connect $net
-  }
-  [$scan_flop findITerm SE] connect $scan_enable
+  replace_with_scan_flop $inst SDFHx${drive}_ASAP7_75t_$vt $scan_enable
   incr replaced
 }
 

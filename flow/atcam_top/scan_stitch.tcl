@@ -1,36 +1,6 @@
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. common scan.tcl]
 
-# Follows a clock pin back through buffers, inverters and clock gates to the
-# port that drives it.
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm CLK] getNet]
-      continue
-    }
-    set net "NULL"
-    foreach candidate [$inst getITerms] {
-      if {[$candidate isInputSignal]} {
-        set net [$candidate getNet]
-      }
-    }
-  }
-  return ""
-}
+set block [ord::get_db_block]
 
 # Orders flops along columns 20 um wide, up one column and down the next.
 proc snake {flops} {

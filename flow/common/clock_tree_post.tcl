@@ -12,8 +12,8 @@ set window 10                  ;# ps
 set sram_lead 12               ;# ps
 set pad_step 16                ;# ps, one BUFx2 into a leaf at SS, rounded up
 
-# add_clock_buffer and pin_location come from the pre-CTS hook, which runs in
-# the same session.
+# The clock tree procedures come from flow/common/clock_tree.tcl, which the
+# pre-CTS hook sourced in the same session.
 set_propagated_clock [all_clocks]
 proc leaf_arrivals {block} {
   estimate_parasitics -placement
@@ -45,7 +45,7 @@ for {set round 0} {$round < 4} {incr round} {
     set count [expr {int(($leaf_target - $arrival) / $pad_step)}]
     for {set pad 0} {$pad < $count} {incr pad} {
       set input [$leaf findITerm A]
-      add_clock_buffer BUFx2_ASAP7_75t_SL clock_pad[incr pads] [lrange [pin_location $input] 1 2] \
+      add_clock_buffer $::pad_buffer clock_pad[incr pads] [lrange [pin_location $input] 1 2] \
         [list [pin_location $input]] [$input getNet]
       incr added
     }
@@ -54,7 +54,7 @@ for {set round 0} {$round < 4} {incr round} {
   if {$added == 0} {
     break
   }
-  detailed_placement
+  legalize
   set arrivals [leaf_arrivals $block]
 }
 
@@ -62,17 +62,6 @@ for {set round 0} {$round < 4} {incr round} {
 # The level's constraints again, now counting the budgets from the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
-estimate_parasitics -placement
-report_clock_skew
-report_tns
-report_wns
-report_worst_slack -min
 
 # SETUP AND HOLD REPAIR
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_tns
-report_wns
-report_worst_slack -min
+repair_built_tree

@@ -1,32 +1,9 @@
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source [file join [file dirname [info script]] load_corner.tcl]
 
-# One corner per session, as sign-off times them, so that no arrival mixes
-# the slow and fast libraries.
-set corner $::env(RUN_CORNER)
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $library
-}
-read_db $::env(RESULTS_DIR)/$::env(RUN_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
-  source $::env(LAYER_PARASITICS_FILE)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-}
-
-set spef [file rootname $::env(RESULTS_DIR)/$::env(RUN_ODB)].spef
-if {[file exists $spef]} {
-  read_spef $spef
-  set parasitics "extracted"
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-  set parasitics "global route"
-} else {
-  estimate_parasitics -placement
-  set parasitics "placement"
-}
+source $::env(LAYER_PARASITICS_FILE)
+set parasitics [load_parasitics [file rootname $::env(RESULTS_DIR)/$::env(RUN_ODB)].spef]
 
 # CLOCK PINS
 # Each register is grouped under the clock gate that drives its leaf, or

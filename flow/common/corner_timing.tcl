@@ -1,30 +1,8 @@
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source [file join [file dirname [info script]] load_corner.tcl]
 
-# One corner per session, as sign-off times them. The level's own constraints
-# are read with the built tree, so the port budgets count from it.
-set corner $::env(RUN_CORNER)
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $library
-}
-read_db $::env(RESULTS_DIR)/$::env(RUN_ODB)
-if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
-  source $::env(LAYER_PARASITICS_FILE)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-}
-
+source $::env(LAYER_PARASITICS_FILE)
 set spef [file rootname $::env(RESULTS_DIR)/$::env(RUN_ODB)].spef
-if {[file exists $spef]} {
-  read_spef $spef
-  set parasitics "extracted"
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-  set parasitics "global route"
-} else {
-  estimate_parasitics -placement
-  set parasitics "placement"
-}
+set parasitics [load_parasitics $spef]
 puts "Timing at $corner, $parasitics parasitics"
 
 # The constraints follow the parasitics, because the port budgets count from

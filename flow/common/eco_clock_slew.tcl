@@ -14,6 +14,8 @@ foreach library $::env(TYPICAL_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/$::env(RUN_ODB)
 source $::env(LAYER_PARASITICS_FILE)
+
+# SPEF first for the budgets' wired clock arrivals, and again so that the SDC's port loads are timed.
 set spef $::env(RESULTS_DIR)/eco_extract.spef
 read_spef $spef
 set ::clock_tree_built 1

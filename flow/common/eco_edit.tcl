@@ -132,3 +132,44 @@ proc eco_worst_setup {pins} {
   }
   return $worst
 }
+
+# LATE CHANGE STEPS
+# Opens the routed database for edits. Returns its snapshot, for the
+# legalization and routing that follow.
+proc eco_start_change {} {
+  set ::eco_new_cells {}
+  set before [eco_snapshot]
+  set_dont_use $::env(DONT_USE_CELLS)
+  remove_fillers
+  global_route -start_incremental
+  return $before
+}
+
+# Each named register's D input passes through an AND2 with enable_net. The
+# gate is eco_PREFIX_gate_LABEL on net eco_PREFIX_LABEL, where LABEL is the
+# register's name without its cell suffix and brackets.
+proc eco_gate_inputs {names prefix enable_net} {
+  foreach name $names {
+    set flop [eco_inst $name]
+    set label [string map {\\ {} [ _ ] {} $ {}} [lindex [split $name $] 0]]
+    set gated_net [eco_new_net eco_${prefix}_$label]
+    eco_cell eco_${prefix}_gate_$label AND2x2_ASAP7_75t_R $flop \
+      [list A [eco_pin_net $flop D] B $enable_net Y $gated_net]
+    eco_reconnect $flop D $gated_net
+  }
+}
+
+# New nets have no parasitics until they are routed, so the only repair here
+# is for hold, where a missing wire errs on the safe side. Setup is read on
+# the routed result.
+proc eco_finish_change {before} {
+  puts "New cells: [llength $::eco_new_cells]"
+  eco_legalize $before 20
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_PASS_MARGIN)
+  eco_legalize $before 20
+
+  eco_reroute $before $::env(REPORTS_DIR)/eco_revb_drc.rpt
+
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}

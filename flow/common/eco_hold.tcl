@@ -21,6 +21,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
 # Extracted in a session of its own by eco_extract.tcl.
+# SPEF first for the budgets' wired clock arrivals, and again so that the SDC's port loads are timed.
 set spef $::env(RESULTS_DIR)/eco_extract.spef
 read_spef $spef
 set ::clock_tree_built 1

@@ -49,3 +49,16 @@ proc eco_reroute {before drc_report} {
   global_connect
   return [dict size $changed]
 }
+
+# TIMING OF THE ROUTED DATABASE
+# SPEF first for the budgets' wired clock arrivals, and again so that the SDC's port loads are timed.
+proc eco_read_timing {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC_FILE)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}

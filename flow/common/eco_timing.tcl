@@ -1,29 +1,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+source [file dirname [info script]]/eco_route.tcl
 
 # TIMING WITH EXTRACTED PARASITICS
 # Global-route parasitics read up to 90 ps short of the extracted wire on the
 # widest data nets, and up to 12% short of the extracted slew, so the last
 # misses are repaired here, on the routed database with its own extraction,
-# and only the nets that change are routed again. The constraints are read
-# after the parasitics, because the port budgets count from the mean clock
-# arrival with the wires, and the parasitics once more, because a load set
-# after them is not timed until they are read again.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC_FILE)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+# and only the nets that change are routed again.
+eco_read_timing $::env(RESULTS_DIR)/6_final.spef
 puts "Before the repair:"
 report_check_types -max_slew -max_capacitance
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-source [file dirname [info script]]/eco_route.tcl
 set before [eco_snapshot]
 
 # REPAIR

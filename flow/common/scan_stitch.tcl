@@ -1,37 +1,10 @@
+source [file join [file dirname [info script]] scan.tcl]
+
 set block [ord::get_db_block]
 set max_chain 1000
 set band 5.4  ;# serpentine band height, um
 
 # CLOCK DOMAINS
-# A flop belongs to the clock port that its clock pin traces back to,
-# through clock gates and buffers.
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set net "NULL"
-    foreach pin {CLK A} {
-      set input [$driver findITerm $pin]
-      if {$input ne "NULL"} {
-        set net [$input getNet]
-        break
-      }
-    }
-  }
-  return ""
-}
-
 set domains [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {

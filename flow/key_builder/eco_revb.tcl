@@ -10,14 +10,7 @@ source $common/eco_edit.tcl
 # bytes (profile bits 202, 209, 216 and 223) as the profile is registered.
 
 # TIMING OF THE BASE
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_base.spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC_FILE)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_base.spef
-}
+eco_read_timing $::env(RESULTS_DIR)/6_eco_base.spef
 
 set enable_flops {}
 foreach key_byte {28 29 30 31} {
@@ -27,11 +20,7 @@ set enable_pins [lmap name $enable_flops {get_pins $name/D}]
 puts [format "Base setup slack into the enables of key bytes 28 to 31: %.1f ps" [eco_worst_setup $enable_pins]]
 
 set block [ord::get_db_block]
-set ::eco_new_cells {}
-set before [eco_snapshot]
-set_dont_use $::env(DONT_USE_CELLS)
-remove_fillers
-global_route -start_incremental
+set before [eco_start_change]
 
 # SIDEBAND AT THE PORT
 # Every other input has a port buffer of the flow's choice, so the sideband
@@ -93,25 +82,7 @@ set keep_net [eco_new_net eco_l4_keep]
 eco_cell eco_l4_keep_gate NAND2x2_ASAP7_75t_R $enable_first \
   [list A [true_output $delay1_sideband eco_delay1_sideband] B $bit224_net Y $keep_net]
 
-foreach name $enable_flops {
-  set flop [eco_inst $name]
-  set label [string map {\\ {} [ _ ] {} $ {}} [lindex [split $name $] 0]]
-  set gated_net [eco_new_net eco_l4_$label]
-  eco_cell eco_l4_gate_$label AND2x2_ASAP7_75t_R $flop \
-    [list A [eco_pin_net $flop D] B $keep_net Y $gated_net]
-  eco_reconnect $flop D $gated_net
-}
-puts "New cells: [llength $::eco_new_cells]"
+eco_gate_inputs $enable_flops l4 $keep_net
 
 # PLACEMENT AND ROUTING
-# New nets have no parasitics until they are routed, so the only repair here
-# is for hold, where a missing wire errs on the safe side. Setup is read on
-# the routed result.
-eco_legalize $before 20
-repair_timing -hold -hold_margin $::env(ECO_HOLD_PASS_MARGIN)
-eco_legalize $before 20
-
-eco_reroute $before $::env(REPORTS_DIR)/eco_revb_drc.rpt
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+eco_finish_change $before

@@ -43,6 +43,8 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(COMMON)/parasitics.tcl
+# The tree is routed on M4 to M6, mostly M5, so its wire estimate takes M5's RC.
+export CLOCK_WIRE_LAYER      = M5
 
 # FLOORPLAN
 export UTILIZATION_TARGET  = 46
