@@ -551,15 +551,16 @@ gave 4,385 cells (run atcam_top_route), so the top's planned size is 4,400
 cells rather than 10,000, and the block's is 31,003 + 4 x 23,890 + 4,385 =
 130,948 cells before placement.
 
-The slice outline departs from the estimate above. With the byte select and
-the gathers taking 73% of the slice's cell area, a 176 x 100 um shape spread
-that logic along a strip above the bucket macros, and the descriptor address
-missed by 182 ps. The slice is therefore wider and lower: the buckets are flush
-with the south and east edges, a 4.7 um strip of rows above them carries the
-key pipeline to the channel mouths, and everything else sits in a 55.5 um west
-zone beside the descriptors. The rows of that strip run the full width of the
-slice, so they get taps like any other row. The key builder is larger than the
-estimate because of its cell count.
+The slice outline of RTL freeze departed from the estimate above. With the
+byte select and the gathers taking 73% of the slice's cell area, a 176 x 100 um
+shape spread that logic along a strip above the bucket macros, and the
+descriptor address missed by 182 ps. The frozen slice was therefore wider and
+lower (191.808 x 92.880 um), with a 4.7 um strip of rows above the buckets and
+a 55.5 um west zone beside the descriptors. Two such slices beside the key
+builder made the die 2.4:1, so the 2:1 rule left a 43 um band of empty rows
+north of the slices. Compact outline, below, gives the slice the shape that
+the 2:1 die asks for. The key builder is larger than the estimate because of
+its cell count.
 
 RTL freeze
 ~~~~~~~~~~
@@ -596,6 +597,62 @@ The top's starting utilization is not specified.
      - 482.760 x 241.380 (2:1)
      - 482.760 x 240.840, at (0, 0.270)
      - not specified
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+Release 1.1 keeps the RTL, the partitions' areas and every pin edge, and
+derives the slice's shape from a 2:1 die instead. The top's columns stay as
+built: a 5.184 um west strip, the key builder's 65.232 um, a channel of
+11.664 um, two slice columns with a channel between them, and an east strip
+of at least 5 um for the output registers. The die is two slices and the
+11.88 um spine high, plus one row at each edge, so with a slice h high and w
+wide:
+
+.. code-block:: text
+
+   die height  = 2 h + 11.88 + 0.54
+   die width   = 2 x die height                       (2:1)
+   east strip  = die width - (82.080 + w + 11.664 + w) >= 5.0
+
+A slice height is a multiple of 2.16 um (eight rows), so that the mirrored
+north pair keeps the top's rows. The sums for the two heights near the area
+of RTL freeze (17,815 um2) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice height
+     - Die
+     - Die area
+     - Widest slice
+     - Slice area at that width
+   * - 103.680 um
+     - 439.560 x 219.780 um
+     - 96,606 um2
+     - 170.208 um
+     - 17,647 um2
+   * - 105.840 um
+     - 448.200 x 224.100 um
+     - 100,441 um2
+     - 174.528 um
+     - 18,472 um2
+
+The second is over the 100,000 um2 die, so the slice is 170.208 x 103.680 um,
+0.9% under its area of RTL freeze. The key builder keeps its 65.232 x
+138.240 um: at 2:1 the die height follows from the slices alone, and its
+column then leaves a 79.92 um SW region under it, above the 40 um that the
+ring node, staging and encoder need.
+
+Inside the slice, the core is 168.048 x 101.520 um. The six bucket macros
+(16.72 x 84.0 um) stand in three facing pairs flush with the south and east
+core edges, around channels of 11.34 um (the channel rows that a pair's
+codeword logic needs at 46%, plus 2 um halos), which takes 134.3 um. The
+rows above them are 101.52 - 84.0 - 2.0 = 15.52 um high, three times the
+4.7 um strip of RTL freeze, and the key zone at the west end is 31.7 um
+wide, with the two descriptors (16.72 x 21.6 um) stacked in its south-west
+corner. Measured on the floorplan database, the starting utilization is
+46.19% against the 46% target (run lookup_slice_compact).
 
 Pins
 ~~~~
@@ -751,11 +808,42 @@ in that channel. The descriptor pair and the key logic sit at the slice's west
 end near the bus pins. A macro is placed flush with a partition edge wherever
 the rows left beside it would be under 14 um.
 
+In the compact outline the key zone is narrower and the rows above the
+buckets are higher, so four placement measures keep the descriptor's paths
+short and the wires of the key logic within the routing tracks (run
+lookup_slice_compact):
+
+- A region holds the descriptor address cone (the seven one-of-256 gathers
+  and the position registers that select in them) and the read data cone
+  (the first half of the row offset gather) in the key zone, from the
+  descriptors up, sized at the placement density. It guides global
+  placement only, like the channel regions.
+- A second region holds the byte select cone (the one-of-32 selects and the
+  select registers that drive only them) in the key zone above the first
+  region and the west end of the rows above the buckets. Spread along those
+  rows, the selects pulled each key word bit across the slice, and the
+  repeaters of that broadcast took 80 mm of wire.
+- Cells are placed at half the density east of the descriptors' pins and
+  around the north-west corner of the westmost bucket macro, where the key
+  zone's wires turn into the rows above the buckets. These partial
+  blockages, like the regions, guide global placement only.
+- Every net of more than 64 loads except the clock and scan_en is split
+  into groups of up to 32 loads within 30 um after global placement, with a
+  buffer at each group's centre. These are the select registers of the byte
+  select and the gathers (257 loads each), the descriptor read data (160) and
+  the key word into the gathers (about 120). Left to the slew repair, such a
+  net became a chain of up to twelve buffers, 400 ps long.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A partition's grid is M1 and M2 rails with M5 and M6 straps, and the straps run
 over the macros down to their M4 supply pins. Its M6 straps are its power pins.
+M5 straps stand at a 5.4 um pitch over the rows, and a slice's bucket channels
+get a second pair midway between them, because a channel's 7 um of rows fed
+from one strap dropped 1.11% at the far end. The key zone keeps the 5.4 um
+pitch, since the via stacks of a 2.7 um pitch take M3 and M4 tracks that the
+gathers need.
 The top adds M7 straps that join the partitions' M6 to an M8 and M9 mesh, which
 is fed at bump points on M9.
 

@@ -3,11 +3,12 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 
 # TARGETS
 # From the specification: starting utilization at floorplan, outline (the
-# partitions' as measured at first synthesis, the top's 2:1), top signal and
+# slice's from the top's 2:1 die, the key builder's as measured at first
+# synthesis, the top's 2:1), top signal and
 # supply layers, pin edges in the level's own R0 frame, and the SLVT share.
 set targets {
   lookup_slice {
-    utilization 46 outline {191.808 92.880} layer M6 supply M6
+    utilization 46 outline {170.208 103.680} layer M6 supply M6
     edges {* north}
   }
   key_builder {

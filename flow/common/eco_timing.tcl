@@ -26,20 +26,9 @@ global_route -start_incremental
 # and once extracted its far end switches 300 ps after the macro pin, which
 # resizing cannot mend. Each such net on a path with less than the margin
 # gets a buffer at every group of up to 32 loads within 30 um.
-proc split_loads {loads} {
-  set xs [lsort -real [lmap load $loads {lindex $load 1}]]
-  set ys [lsort -real [lmap load $loads {lindex $load 2}]]
-  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
-  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $loads] <= 32 && $width <= 30 && $height <= 30} {
-    return [list $loads]
-  }
-  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
-}
+source [file dirname [info script]]/wide_nets.tcl
 
-set split_buffers 0
+set ::split_buffers 0
 if {[info exists ::env(ECO_SPLIT_DRIVERS)]} {
   foreach driver [get_pins $::env(ECO_SPLIT_DRIVERS)] {
     set net [get_nets -of_objects $driver]
@@ -47,23 +36,10 @@ if {[info exists ::env(ECO_SPLIT_DRIVERS)]} {
     if {$path eq "" || [get_property $path slack] >= $::env(ECO_SETUP_MARGIN)} {
       continue
     }
-    set loads {}
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      set iterm [sta::sta_to_db_pin $pin]
-      set box [$iterm getBBox]
-      lappend loads [list $pin [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
-    }
-    foreach group [split_loads $loads] {
-      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
-      incr split_buffers
-      insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -net $net \
-        -load_pins [lmap load $group {lindex $load 0}] -location [list $x $y] \
-        -buffer_name eco_split_$split_buffers -net_name eco_split_net_$split_buffers
-    }
+    split_net $net $::env(ECO_SPLIT_BUFFER) eco_split
   }
 }
-puts "Buffers on wide nets: $split_buffers"
+puts "Buffers on wide nets: $::split_buffers"
 
 if {$::env(ECO_REPAIR_SLEW)} {
   repair_design -slew_margin $::env(SLEW_MARGIN)

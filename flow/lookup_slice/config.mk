@@ -48,7 +48,16 @@ export CLOCK_WIRE_LAYER      = M5
 
 # FLOORPLAN
 export UTILIZATION_TARGET  = 46
-export PIPELINE_STRIP      = 4.7
+export SLICE_OUTLINE       = 170.208 103.680
+# Bucket pairs west of the key zone, and the region that keeps the address
+# and read data gathers beside the descriptors (specification, Inside a slice).
+export SLICE_WEST_PAIRS    ?= 0
+export SLICE_GATHER_REGION ?= 1
+export SLICE_BYTE_SELECT_REGION ?= 1
+# Placement density inside the gather and byte select regions. At 0.5 the
+# byte select reached 80 um along the rows above the buckets, and global
+# route overflowed over the west pair.
+export SLICE_REGION_DENSITY ?= 0.6
 export PRE_FLOORPLAN_TCL   = $(LEVEL_DIR)/outline.tcl
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(COMMON)/scan_replace.tcl
@@ -60,10 +69,8 @@ export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export DESCRIPTOR_GAP      = 0.54
 export PDN_TCL             = $(COMMON)/pdn.tcl
-# A channel between facing bucket macros holds 7 um of rows, which a 5.4 um
-# pitch fed from one M5 strap: the clock branch buffer at the far end of
-# such a row dropped 1.11% of VDD. Every channel row now has two.
-export PDN_M5_PITCH        = 2.7
+# Second M5 straps in the bucket channels only (IR drop there).
+export PDN_EXTRA_TCL       = $(LEVEL_DIR)/pdn_channels.tcl
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.60

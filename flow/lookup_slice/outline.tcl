@@ -42,23 +42,35 @@ set channel [expr {0.054 * ceil(($channel_rows + 2 * $halo) / 0.054)}]
 set pair_width [expr {2 * $bucket_width + $channel}]
 
 # BLOCKED AREA
-# Buckets sit flush with the south and east core edges, pairs back to back,
-# and the descriptors are stacked flush in the southwest corner.
+# Buckets sit flush with the south core edge, the east pairs back to back
+# against the east edge and SLICE_WEST_PAIRS of them against the west edge.
+# The descriptors stand flush south against the west pairs, or the west
+# core edge, with the key logic east of them.
+set west_pairs $::env(SLICE_WEST_PAIRS)
 set bucket_blocked [expr {($pairs * $pair_width + $halo) * ($bucket_height + $halo)
                           - $pairs * ($channel - 2 * $halo) * $bucket_height}]
 set descriptor_stack [expr {[llength $descriptor_macros] * $descriptor_height
                             + ([llength $descriptor_macros] - 1) * $::env(DESCRIPTOR_GAP)}]
 set descriptor_blocked [expr {($descriptor_width + $halo) * ($descriptor_stack + $halo)}]
+if {$west_pairs > 0} {
+  set bucket_blocked [expr {$bucket_blocked + $halo * ($bucket_height - $descriptor_stack)}]
+}
 
 # OUTLINE
-# The height is the buckets' and a strip of rows above them that carries the
-# key pipeline to the channel mouths. Everything else sits in the west zone,
-# whose width follows from the area, so the byte select and the gathers get
-# one compact block beside the descriptors.
-set core_area [expr {$cell_area / $utilization + $bucket_blocked + $descriptor_blocked}]
-set core_height [expr {$bucket_height + $halo + $::env(PIPELINE_STRIP)}]
-lassign [set_outline $core_area [expr {$core_area / $core_height / $core_height}]] die_width die_height
+# The top's 2:1 die sets the outline (SLICE_OUTLINE, derived in the
+# specification), so the starting utilization follows from it. The figure
+# printed here counts every halo in full, and scripts/check_layout.tcl
+# measures the real one on the floorplan database.
+lassign $::env(SLICE_OUTLINE) die_width die_height
+set margin 1.08
+set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 odb::dbDoubleProperty_create $block bucket_channel $channel
+odb::dbDoubleProperty_create $block key_zone_left [expr {$margin + $west_pairs * $pair_width}]
+odb::dbDoubleProperty_create $block key_zone_right [expr {$die_width - $margin - ($pairs - $west_pairs) * $pair_width - $halo}]
 
-puts [format "Outline: cells %.1f um2 (buckets %.1f), channel %.2f um, west zone %.1f um, die %.3f x %.3f um" \
-  $cell_area $bucket_area $channel [expr {$die_width - 2.16 - $pairs * $pair_width}] $die_width $die_height]
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+set rows_area [expr {$core_area - $bucket_blocked - $descriptor_blocked}]
+set start [expr {100.0 * $cell_area / $rows_area}]
+puts [format "Outline: cells %.1f um2 (buckets %.1f), channel %.2f um, die %.3f x %.3f um, starting utilization about %.1f%% (target %s%%)" \
+  $cell_area $bucket_area $channel $die_width $die_height $start $::env(UTILIZATION_TARGET)]

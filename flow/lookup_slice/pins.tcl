@@ -23,7 +23,11 @@ for {set bit 0} {$bit < 8} {incr bit} {
     lappend bus "bus_data\[[expr {8 * $byte + $bit}]\]"
   }
 }
-place_north $bus 2.0 0.192 $north
+# Centred on the key zone, where the byte select and the gathers sit.
+set zone_left [[odb::dbDoubleProperty_find $block key_zone_left] getValue]
+set zone_right [[odb::dbDoubleProperty_find $block key_zone_right] getValue]
+set bus_left [expr {max(2.0, ($zone_left + $zone_right - [llength $bus] * 0.192) / 2)}]
+place_north $bus $bus_left 0.192 $north
 
 # CLOCK, RESET AND SCAN
 set middle {table_id[0] table_id[1] rst_n scan_en}

@@ -1,0 +1,222 @@
+lookup_slice: the compact outline
+=================================
+
+The 2:1 die of at most 100,000 um2 gives the slice 170.208 x 103.680 um
+(specification, Compact outline), against 191.808 x 92.880 um at RTL freeze.
+The rows above the buckets grow from 4.7 to 15.5 um and the west zone shrinks
+from 55.5 to 31.7 um, which is the shape that missed the descriptor address by
+182 ps in the first trials (run lookup_slice_first_placement). Ten
+placements were run from the same netlist, each through detailed placement
+with the level's SDC at SS, ideal clocks and placement parasitics, at four
+threads (three for runs 3 and 4). Each change came from the paths and the
+placement of the run before it.
+
+Study
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Key zone
+     - Gather region
+     - Wide nets split
+     - WNS (ps)
+     - TNS (ps)
+     - Worst endpoint
+   * - 0
+     - west end
+     - none
+     - no
+     - -167.6
+     - -805
+     - descriptor address
+   * - 1
+     - between pair 0 and pair 1
+     - none
+     - no
+     - -339.6
+     - -1,157
+     - descriptor address
+   * - 2
+     - between the pairs, descriptors at the north
+     - address cone
+     - no
+     - global placement diverged (GPL-0305)
+     -
+     -
+   * - 3
+     - west end
+     - address cone
+     - no
+     - -47.6
+     - -164
+     - row offset (offset_quads7)
+   * - 4
+     - between pair 0 and pair 1
+     - address cone
+     - no
+     - -64.0
+     - -400
+     - row offset
+   * - 5
+     - west end
+     - address and read cones
+     - no
+     - -179.6
+     - -470
+     - descriptor address
+   * - 6
+     - between pair 0 and pair 1
+     - address and read cones
+     - no
+     - -208.8
+     - -634
+     - descriptor address
+   * - 7
+     - west end
+     - address and read cones
+     - yes
+     - +24.2
+     - 0
+     - key6 from the byte select
+   * - 8
+     - between pair 0 and pair 1
+     - address and read cones
+     - yes
+     - +0.3
+     - 0
+     - descriptor address
+   * - 9
+     - west end
+     - none
+     - yes
+     - -120.5
+     - -424
+     - descriptor address
+
+What the paths showed
+---------------------
+
+Run 0, the arrangement of RTL freeze at the new shape, placed the descriptor
+address cone (the seven one-of-256 gathers, 3,418 cells at synthesis) in the
+north-east of the strip, 100 to 150 um from the descriptors in the
+south-west corner. Its inputs are the 256 key word flops, which also feed the
+byte select, so nothing but seven address nets pulled the cone west. The
+worst path ran through ten buffers on a select line and four on the data,
+then 70 ps of wire into the macro::
+
+   -167.6  index_bus_position[40]$_DFF_P_/QN -> u_descriptor_low/u_macro/addr_in[5]
+       0.0  ^ index_bus_position[40]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     400.2  ^ load_slew12566/Y (BUFx4f_ASAP7_75t_L)       ten buffers on the select line
+     583.2  v wire9180/Y (BUFx4f_ASAP7_75t_L)             four on the data
+     979.5  v u_descriptor_low/u_macro/addr_in[5] (fakeram7_128x64)
+
+Moving the key zone between the first and second pairs (run 1) shortened no
+path: the cone still went where the strip had room.
+
+A region holding the address cone and the position registers beside the
+descriptors (run 3) brought the address to +3.0 ps. The worst path moved to
+the row offset gather: a descriptor read data bit drives 160 gather inputs,
+which now sat away from the descriptors, with 440 ps of wire on one
+unbuffered net::
+
+   -47.6  u_descriptor_low/u_macro/rd_out[2] -> offset_quads7[2]$_SDFF_PN0_/D
+    239.8  ^ u_descriptor_low/u_macro/rd_out[2]    fanout 160, 155.0 fF
+    680.0  ^ _29768_/B (NAND2x1_ASAP7_75t_R)       440.2 ps of wire
+
+Taking the read data cone into the region as well (run 5) made the region
+60 um high, and the address cone spread over it. The slew repair then built
+each select line of 257 loads as a chain of twelve buffers, 400 ps from the
+position register to the first gather input. Splitting every net of more
+than 64 loads into groups of up to 32 within 30 um after global placement,
+before the repair, the same split that the ECO stage of RTL freeze used on
+the read data, turns those chains into trees two buffers deep (run 7). The
+split alone does not place the cones (run 9), and with the key zone between
+the pairs (run 8) the gathers have less room beside the descriptors.
+
+Run 7's arrangement is kept: the key zone at the west end as at RTL freeze,
+the gather region and the split. It meets setup at placement with +24.2 ps,
+and the ten worst endpoints are the byte select into key6 and the result
+outputs::
+
+   Gather region: 5819 cells, 615.7 um2, 1.08 to 32.79 um by 1.08 to 61.27 um
+   Wide nets: 72 split with 597 buffers
+   tns max 0.00
+   wns max 0.00
+   SLVT 384 of 25364 cells (1.5%)
+
+The starting utilization on its floorplan database is 46.19%
+(``scripts/check_layout.tcl``)::
+
+   PASS utilization: 46.19% at floorplan (2941.5 um2 of cells on 6368.6 um2 of core less macros and 2 um halos; 46.40% of the rows), target 46% within 1.0 point
+
+Global route
+------------
+
+The first build of run 7's arrangement through the clock tree stopped at
+global route with 959 overflows after 30 iterations, at 53% of the routing
+resources (release 1.0's slice routed at 28% without overflow)::
+
+   M2              227313        125422           55.18%             2 /  1 / 66
+   M3              275857        212030           76.86%             0 /  2 / 61
+   M4              219745        117100           53.29%             2 /  1 / 218
+   M5              293217        135499           46.21%             1 /  3 / 356
+   M6              286248        104368           36.46%             2 /  1 / 258
+   Total          1302380        694419           53.32%             7 /  8 / 959
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflows lay along the rows above the buckets and in the key zone.
+Summing the placed wire by the register that each repeater chain starts
+from showed where the wire went: 80 mm of repeated wire carried the key word
+(word5) and its inverted copies to the byte select, which had spread along
+the rows above the buckets. Each fix below was judged by a global route of
+the placed database (runs 10 to 12 with three iterations, 13 and 14 with 30):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from run 7
+     - WNS placed (ps)
+     - Usage
+     - Overflow
+   * - 7
+     - none
+     - +24.2
+     - 45.2%
+     - 875 (3 iterations)
+   * - 10
+     - byte select region
+     - +27.4
+     - 36.9%
+     - 564 (3), 139 (30)
+   * - 11
+     - run 10 at a placement density of 0.55
+     - -14.4
+     - 39.6%
+     - 685 (3)
+   * - 12
+     - run 10 with the M5 straps at 5.4 um everywhere
+     - +24.9
+     - 35.9%
+     - 215 (3)
+   * - 13
+     - run 10 with the second M5 straps in the bucket channels only
+     - +18.5
+     - 38.4%
+     - 40 (30)
+   * - 14
+     - run 13 with partial blockages (50%) east of the descriptors' pins and
+       at the north-west corner of the westmost bucket macro
+     - -12.0
+     - 40.5%
+     - 1 (30)
+
+The same arrangement, built through the clock tree, still overflowed at
+global route (184, at 43% of the resources), in the key zone above the
+gather region (x 20 to 40 um, y 60 to 90 um). The clock tree's hold repair,
+with its 20 ps margin, had added 2,898 buffers, 12% more cells. Sizing the
+regions at a density of 0.5 instead of 0.6 spread the byte select to 80 um
+along the rows above the buckets and made it far worse (14,741 overflows
+after 20 iterations, over the west pair), so the regions stay at 0.6.
