@@ -52,3 +52,6 @@ foreach net [get_nets *] {
   }
 }
 puts "Wide nets: $split_nets split with $::split_buffers buffers"
+
+# The new buffers join the supply nets, as the port buffers did above.
+global_connect
