@@ -149,3 +149,13 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - 0 router markers, 0 judged DRC markers
      - die 482.76 x 241.38 um, 9,523 cells of its own
      - 2d67e2d
+   * - `lookup_slice_compact <lookup_slice_compact.rst>`_
+     - lookup_slice
+     - compact outline 170.208 x 103.680 um: fifteen placements, nine of them with a trial global route, then two builds through the clock tree; global route of the builds not clean
+     - -12.0 placed, -18.9 after the clock tree
+     - -24.9 placed
+     - not run
+     - 1 placed, 184 and 119 after the clock tree
+     - not run
+     - die 170.208 x 103.680 um, starting utilization 46.19%
+     - 8aeafb6

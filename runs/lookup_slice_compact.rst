@@ -220,3 +220,29 @@ with its 20 ps margin, had added 2,898 buffers, 12% more cells. Sizing the
 regions at a density of 0.5 instead of 0.6 spread the byte select to 80 um
 along the rows above the buckets and made it far worse (14,741 overflows
 after 20 iterations, over the west pair), so the regions stay at 0.6.
+
+Two builds of run 14's arrangement went on through the clock tree side by
+side. With the clock tree's hold margin at 20 ps (2,898 hold buffers) global
+route ended with 184 overflows, and with 10 ps (1,257 buffers) with 119, both
+at 43% of the resources and both in the same spot::
+
+   M3              283270        186452           65.82%             0 /  2 / 44
+   M5              300632        114046           37.94%             0 /  2 / 103
+   Total          1320366        571007           43.25%             3 /  6 / 184
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Setup after the clock tree read -18.9 ps in both, on the descriptor address.
+The build with 184 overflows was let through global route to see whether
+detailed routing clears them. It had not reached detailed routing when this
+record was written, so it decides nothing yet.
+
+Not done
+--------
+
+- The slice at this outline has not been routed. The committed flow stops at
+  global route, since it does not allow congestion.
+- No clock tree, hold, extraction, IR drop or DRC figure of this outline
+  exists, and the key builder and the top have not been built against it.
+- The study used one netlist and one thread count per run (four, or seven
+  for runs 13 and 14 and the builds); placements at eight threads reproduced
+  runs 7 and 14 exactly.

@@ -16,14 +16,29 @@ the horizontal spine, M2 to M7 shown.*
 
 ## Status
 
-Release 1.0 is commit 2d67e2d. From a clean checkout of it, with an empty
-build folder, one `make signoff` rebuilt every level of both revisions to GDS
-and signed them off in 4 hours 22 minutes without a restart (runs/signoff_release.rst,
-with the time of every stage). The commits after it change only documents,
-run records, runs/signoff.csv and the layout picture. RTL is frozen at
-1a2ecc4 (specification, RTL freeze), and the two late changes are made as
-revision B by scripts on the routed revision A databases (specification, Late
-changes (revision B)).
+Release 1.0 is commit 2d67e2d, and it stays buildable from that commit. From a
+clean checkout of it, with an empty build folder, one `make signoff` rebuilt
+every level of both revisions to GDS and signed them off in 4 hours 22
+minutes without a restart (runs/signoff_release.rst, with the time of every
+stage). RTL is frozen at 1a2ecc4 (specification, RTL freeze), and the two
+late changes are made as revision B by scripts on the routed revision A
+databases (specification, Late changes (revision B)). The verdicts and the
+targets table below are release 1.0's.
+
+Work on release 1.1, the compact outline, is under way on main. It keeps the
+RTL, function, latency, partitions' areas and pin edges, and brings the top's
+die under 100,000 um2 (the limit now locked for atcam_top). The slice's shape
+that a 2:1 die gives, 170.208 x 103.680 um for a 439.560 x 219.780 um die
+(96,606 um2), is derived in the specification (Compact outline), and its
+placement study is in runs/lookup_slice_compact.rst. On that outline the
+slice is 12.0 ps short of setup at placement, and after the clock tree its
+global route still ends with 184 overflows in the key zone, so main's slice
+does not yet route and `make signoff` on main stops there.
+The top has not been rebuilt at the new die, so atcam_top and atcam_top_revb
+list the 1.0 die of 116,528.7 um2 in signoff/pending, and no level of main has
+been signed off as a whole release since 2d67e2d.
+
+Release 1.0 verdicts:
 
 | Configuration | Sign-off verdict |
 |---|---|
@@ -66,8 +81,22 @@ Closed:
   decoder of entry 1, group 1 (mutant 8 of the slice) is caught there, and the
   slice catches 29 of 30 and 20 of 20 mutants in both revisions (signoff run
   --only bench,mutants on lookup_slice_revb).
+- One copy of the clock tree, scan and late-change steps in flow/common, with
+  each level's differences as settings; the top keeps its own trunk,
+  balancing, chain plan and reports.
+- The key builder on main, rebuilt on this machine from an empty build
+  folder: SIGNOFF PASS, setup +15.1 ps, hold +7.8 ps at FF, as in release 1.0.
 
 Open:
+- Release 1.1. The slice at 170.208 x 103.680 um does not yet route: global
+  route after the clock tree ends with 184 overflows at 43% of the resources,
+  in the key zone above the gather region (x 20 to 40 um, y 60 to 90 um),
+  against 1 on the placed database (run lookup_slice_compact). The top at the
+  new die, its bumps, grid, clock trunk and spine figures, the revision B scripts on the new base databases, and one
+  `make signoff` from a clean checkout of both revisions are still to come.
+  The decaps of the new die are not yet sized from the supply's need; the
+  top still fills its free rows as release 1.0 does. doc/integration.rst and
+  the targets table quote release 1.0.
 - The top's ir items in both revisions ('tool:' rows in signoff/pending):
   sign-off reads 6.32% on VDD and 7.18% on VSS against the top's 2.0%
   (revision B 6.32% and 7.17%), because it draws each partition's whole power
