@@ -863,6 +863,15 @@ keep the routing within reach:
 - Global routing leaves 25% of the M2 and M3 tracks to detailed routing, as
   the platform does, but 15% of M4 to M6, which carry no cell pins.
 
+The ECO stage on the routed slice repairs setup to 30 ps. At 10 ps the
+routing of its own changes took back 30 ps on the descriptor read data into
+the row offset register, which stands 60 um east of the gather. It then gives
+every clock leaf whose worst sink is over 55 ps at TT a twin driver, which
+takes the far half of the sinks, as the top's ECO stage does. Sign-off holds
+clock pins to 60 ps at TT, and one leaf of 32 sinks over 19 x 29 um of the
+gather region read 75.1 ps once routed. The key builder, whose worst clock
+pin reads 57.0 ps, sets no threshold and skips the step.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 

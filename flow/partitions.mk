@@ -80,14 +80,17 @@ $(1)-final: $(1)-route
 	$$(MAKE) --no-print-directory $(1)-clock-report $(1)-corner-timing REPORT_ODB=6_final.odb
 
 # Repair of the last setup and hold misses on the routed database with its
-# own extraction; only the nets that change are routed again. Two hold passes
-# with one corner loaded follow, at FF and then at SS. It runs once
+# own extraction; only the nets that change are routed again. Clock pin slew
+# at TT follows, then two hold passes with one corner loaded, at FF and then
+# at SS. It runs once
 # on each routed database, which eco.done marks.
 .PHONY: $(1)-eco
 $(1)-eco: $(1)-final
 	results=$$(BUILD)/flow/$(1)/results/asap7/$(1)/$$(FLOW_VARIANT); \
 	if [ ! -f $$$$results/eco.done ] || [ $$$$results/5_route.odb -nt $$$$results/eco.done ]; then \
 	  $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_timing,6_final.odb,6_final.sdc) && \
+	  $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_extract,6_1_fill.odb,,eco_extract_clock) && \
+	  $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_clock_slew,6_1_fill.odb,) && \
 	  $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_extract,6_1_fill.odb,,eco_extract_fast) && \
 	  RUN_CORNER=fast $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_hold,6_1_fill.odb,,eco_hold_fast) && \
 	  $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_extract,6_1_fill.odb,,eco_extract_slow) && \

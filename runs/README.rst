@@ -151,10 +151,10 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - 2d67e2d
    * - `lookup_slice_compact <lookup_slice_compact.rst>`_
      - lookup_slice
-     - compact outline 170.208 x 103.680 um: fifteen placements, then builds through the clock tree, the routing reserve, and regions as rectangles clear of the macros through detailed routing and the ECO stage
-     - -12.0 placed (run 14), 0 placed (rectangles), -6.5 routed, -19.6 after the ECO stage at 10 ps
-     - -26.2 after the ECO stage at 10 ps
-     - +17.8 at SS, +9.1 at FF after the ECO stage at 10 ps
+     - compact outline 170.208 x 103.680 um: fifteen placements, then builds through the clock tree, the routing reserve, and regions as rectangles clear of the macros through detailed routing, the ECO stage and the clock pin slew step; sign-off passes 28 checks, the record of release 1.0's figures aside
+     - -12.0 placed (run 14), 0 placed (rectangles), -6.5 routed, -19.6 after the ECO stage at 10 ps, +8.8 at 30 ps with the clock slew step (sign-off)
+     - -26.2 after the ECO stage at 10 ps, 0 at 30 ps
+     - +20.0 at SS, +10.0 at FF (sign-off)
      - 184 after the clock tree (run 14), 0 with the reserve and with the rectangles
      - 17,928 after six iterations (run 14 with the reserve), 0 (rectangles)
      - die 170.208 x 103.680 um, starting utilization 46.19%

@@ -378,10 +378,102 @@ now repairs setup to 30 ps, and was run again from the routed database.
 At 30 ps the repair resized 121 cells and read +30.1 ps, and 948 nets were
 routed again. Their detailed routing went 10,626, 2,162, 1,531, 895, 569,
 500, 446, 356, 327, 211, 66, 22 and 14 violations, then stood at 3 from the
-17th to the 29th iteration and reached 0 in the 30th. The FF hold pass then
-read -17.9 ps of hold on its own extraction, from the 121 cells sized up,
-before its repair. The hold passes were running when the session ended, so
-the final extraction and timing of this ECO stage were not reached.
+17th to the 29th iteration and reached 0 in the 30th (76 minutes at eight
+threads, most of the ECO stage). The FF hold pass read -17.9 ps on its own
+extraction, from the cells sized up, and added 72 buffers. The SS pass found
+nothing under 10 ps. The stage ended at +9.1 ps of setup at SS, and hold
++17.0 ps at SS and +9.2 ps at FF.
+
+Clock pin slew
+--------------
+
+The sign-off run of that database passed every item but two::
+
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 75.129 ps (at most 60), word5[12]$_DFF_P_/CLK; 4 of 2219 pins over
+
+The four pins hang on one leaf buffer (BUFx12f) with 32 sinks over 19 x 29 um
+of the gather region. The tree sizes its leaves on an M5 wire estimate, and
+the routed leaf net is slower. The top already had a step for this, so the
+partitions' ECO stage now runs it too, after the setup repair and before the
+hold passes: a leaf whose worst sink is over 55 ps at TT gets a twin of its
+driver, which takes the far half of the sinks (``ECO_CLOCK_SLEW``). The key
+builder sets no threshold and skips the step: its worst clock pin reads
+57.0 ps, and its signed-off database is kept.
+
+On the slice's ECO database the step split that one leaf (16 of 32 sinks)
+and routed 55 nets again. The hold passes after it added 10 buffers at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO stage
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+     - Clock pin slew TT (ps)
+   * - before (routed)
+     - -6.5
+     - +17.8
+     - -2.1
+     - not read
+   * - setup margin 10
+     - -19.6
+     - +17.8
+     - +9.1
+     - not read
+   * - setup margin 30
+     - +9.1
+     - +17.0
+     - +9.2
+     - 75.1
+   * - with the clock slew step
+     - +8.8
+     - +20.0
+     - +10.0
+     - 42.7
+
+This build ran the clock slew step and the hold passes on the database that
+the 30 ps stage had finished, so the stage's own order (setup, clock slew,
+hold) has not been run in one go here.
+
+The sign-off run of that database passed 28 checks, clocks included (42.7 ps
+at TT). Its one failed item is the record, whose figures are release 1.0's
+and which a run with ``--record`` renews::
+
+   FAIL  record       16 of 17 items passed
+         fail wire_length_um: 2.8121e+05, recorded as 2.1906e+05 (within 4.38e+03)
+   SIGNOFF FAIL lookup_slice (not signed off): 28 passed; failed: record
+
+The slice now takes 281,207 um of wire against 219,058 um at release 1.0, and
+its workload power is 42.15 mW against 41.88 mW.
+
+Clock spread
+------------
+
+The leaves spread 62.6 ps after routing and 85.4 ps after the ECO stage,
+against 25 ps at the tree. The latest register, key7[130] at 281.7 ps, is the
+only sink of a leaf that stands 83 um from its spreading buffer, whose five
+other leaves lie within 16 um of it. The spreading buffers gather leaves
+within 90 um, so this one sits at the centre of the cluster and drives an
+83 um leg, which the tree's M5 estimate times far shorter than its routed
+wire (46 ps of wire delay and 152 ps of slew at SS). A trial global route that
+held clock nets to M4 to M6 gave the same guides for that net, M4 and M5, so
+the layer is not the cause. A tighter gathering span for the spreading
+buffers is the fix at the tree, and it has not been tried.
+
+Figures carried over from RTL freeze
+------------------------------------
+
+- The wide-net step of the ECO stage buffered 3 descriptor read data nets,
+  against 16 at RTL freeze, since the placement now splits the nets of more
+  than 64 loads before the slew repair.
+- The second M5 straps in the bucket channels hold the IR drop at 0.76% on
+  VDD and 0.75% on VSS at the slice's sign-off (limit 1.0% in a partition),
+  against 0.43% at RTL freeze. The worst node is in the key zone beside the
+  address region (clock_branch1), which has more cells an area than before.
+- The hold passes added 72 and then 10 buffers at FF, and none at SS, where
+  RTL freeze's found nothing under 10 ps.
 
 Not done
 --------

@@ -1,3 +1,9 @@
+# Levels that set no ECO_CLOCK_SLEW skip the step.
+if {![info exists ::env(ECO_CLOCK_SLEW)]} {
+  puts "No clock slew step at this level"
+  exit
+}
+
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source [file dirname [info script]]/eco_route.tcl

@@ -42,6 +42,8 @@ export CORNER                  = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Sign-off holds clock pin slew to 60 ps at TT, which the ECO stage checks.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(COMMON)/parasitics.tcl
 # The tree is routed on M4 to M6, mostly M5, so its wire estimate takes M5's RC.
 export CLOCK_WIRE_LAYER      = M5
@@ -119,3 +121,7 @@ export ECO_HOLD_MARGIN   = 5
 export ECO_REPAIR_HOLD   = 1
 export ECO_SPLIT_DRIVERS = u_descriptor_*/u_macro/rd_out*
 export ECO_SPLIT_BUFFER  = BUFx4_ASAP7_75t_L
+# Clock leaves whose worst sink is over 55 ps at TT get a twin driver, since
+# sign-off holds clock pins to 60 ps there and one 32-sink leaf over 19 x 29 um
+# of the gather region read 75.1 ps once routed.
+export ECO_CLOCK_SLEW    = 55
