@@ -51,6 +51,10 @@ proc eco_reroute {before drc_report} {
   }
   detailed_route -output_drc $drc_report -verbose 1
 
+  # The detailed placer keeps its own copy of the rows, and without a fresh
+  # read filler_placement did not see the decaps placed above and covered
+  # them with 61,488 fill cells. check_placement reads the rows again.
+  check_placement
   filler_placement $::env(FILL_CELLS)
   global_connect
   return [dict size $changed]
