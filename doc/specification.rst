@@ -942,7 +942,12 @@ So the mesh is doubled, and M7 keeps its tracks for the top's north-south
 wires. On the routed compact top the grid drops 0.96% on VDD and 0.76% on
 VSS, worst at the top's own cells in the SW region, which is an estimate
 until the sign-off's power figures of the compact partitions are spread over
-their pins (make ir-partitions).
+their pins (make ir-partitions). With the compact partitions' sign-off power
+spread over their pins, the top's grid drops 1.12% on VDD and 0.89% on VSS,
+against 1.38% and 1.91% in release 1.0. Sign-off's ir item, which draws each
+partition's whole power at a single node at its centre, reads 3.60% and
+3.81% there, against 6.32% and 7.18% with release 1.0's mesh (run
+atcam_top_compact).
 
 Decaps
 ~~~~~~
@@ -957,18 +962,20 @@ cycle, instead of filling its free rows:
 - SS puts the supply at 90% of nominal, and the static drop takes 3% of each
   rail, which leaves 4% (28 mV) for the droop within a cycle.
 - The supply then needs C = Q / dV = 98.0 pF.
-- The top's nets load 81.0 pF of pins and wire, of which P / (V^2 f) =
-  3.9 pF switches in an average cycle. Idle drivers hold the other 77.1 pF
-  between the rails.
-- The decaps make up the difference, 20.9 pF.
+- The top's nets load 67.7 pF of pins and wire at placement, of which
+  P / (V^2 f) = 3.9 pF switches in an average cycle. Idle drivers hold the
+  other 63.8 pF between the rails.
+- The decaps make up the difference, 34.2 pF.
 
 A DECAPxN cell holds N pairs of transistors as gate capacitors, each pair
 taken at INVx1's input capacitance at TT (0.62 fF), since the kit's
 libraries give decaps no capacitance. The decaps are RVT and are placed before
 detailed routing where the top's own cells drop most
 (flow/atcam_top/decaps.tcl), and the ECO stage places the same capacitance
-again. On the compact die that is 4,603 cells (1,118 um2), against 104,200
-decaps that filled release 1.0's free rows.
+again. On the compact die that is 6,936 cells, against 104,200 decaps that
+filled release 1.0's free rows. Built on the clock tree views of the
+partitions, whose hold buffers loaded the top's nets with 81.0 pF, the same
+derivation gave 20.9 pF in 4,603 cells.
 
 Cell mix
 ~~~~~~~~
@@ -1041,13 +1048,12 @@ no legal double width for it. The leaf target the slice pins aim at is
 about 25 ps after the slices' mean at SS, and at 500 ps the output registers
 would pass their 500 ps.
 
-On the compact die the slices' pins stand about 18 ps later than in release
+On the compact die the slices' pins stand about 10 ps later than in release
 1.0, because each pin aims at the common leaf target less its partition's
-mean insertion, and the views of the partitions' clock tree databases give
-153.5 ps for a slice against 161.7 ps routed. A branch buffer placed at its
-loads' centre can fall in the rowless spine, so the tree's hook legalizes
-its buffers with the top's own reach. With the partitions' views of their clock tree databases
-(run atcam_top_compact, estimates until the routed views are used):
+mean insertion. A branch buffer placed at its loads' centre can fall in the
+rowless spine, so the tree's hook legalizes its buffers with the top's own
+reach. Built on the routed views of both partitions, the top's clock report
+reads (run atcam_top_compact):
 
 .. list-table::
    :header-rows: 1
@@ -1056,20 +1062,29 @@ its buffers with the top's own reach. With the partitions' views of their clock 
      - Compact die
      - Release 1.0
    * - slice clock pins
-     - 327.7 to 328.9 ps
+     - 318.3 to 320.6 ps
      - 309.5 ps
    * - key builder clock pin
-     - 329.0 ps
+     - 312.8 ps
      - 314.7 ps
    * - latest leaf, limit 595 ps
-     - 517.6 ps
+     - 544.1 ps
      - 513.6 ps
    * - skew through the hierarchy, limit 100 ps
-     - 46.6 ps (55.0 ps at FF)
+     - 87.9 ps (119.3 ps at FF)
      - 57.6 ps (62.9 ps at FF)
    * - east output registers, budget 500 ps
-     - 478.8 ps mean, 494.4 ps latest
+     - 479.7 ps mean, 493.6 ps latest
      - 461.5 ps mean, 470.9 ps latest
+
+The partitions' means lie within 18.0 ps of each other, but the slice's own
+leaves spread 85 ps, over the 40 ps window. Its latest register (key7[130],
+281.7 ps after the slice pin) is the only sink of a leaf that stands 83 um
+from its spreading buffer, whose other five leaves lie within 16 um, and the
+tree's M5 wire estimate times that leg far shorter than it is once routed.
+Without that register the skew would be about 66 ps. Spreading buffers that
+gather leaves within 90 um allow such a leg, and a tighter span is the fix
+at the tree that has not been tried.
 
 Port timing
 -----------

@@ -301,13 +301,42 @@ with no marker. Before the top's ECO stage, with its extraction::
    result output registers                 112    466.3    474.0    502.4
 
 The setup miss is the top's own write staging into the broadcast register,
-which its ECO stage repairs. Skew through the hierarchy is 71.7 ps at SS,
-within 100 ps. At FF it reads 103.9 ps, because the slice's leaf spread
-after routing is 63 ps (run lookup_slice_compact). The latest result
-register is 2.4 ps past the 500 ps that the result budget assumes.
-The top's ECO stage was routing its changes when the session ended (1,598
-violations after its first iteration), so the top's timing after it was not
-read.
+which its ECO stage repairs. That ECO stage ended at +23.1 ps of setup at
+SS, and hold +16.8 ps at SS and +12.0 ps at FF.
+
+First sign-off run
+------------------
+
+The top was built once more on views of the slice after its ECO stage at
+30 ps (before the clock pin slew step), from synthesis to GDS at four
+threads: setup +3.5 ps at SS before its ECO stage and +25.4 ps after it,
+hold +32.5 ps at SS and +12.6 ps at FF. Its clock tree put the latest slice
+leaf at 540.1 ps and the skew through the hierarchy at 91.5 ps at SS, and the
+result registers at 482.4 ps at most. A copy of that database and its views
+went through ``signoff run`` in a checkout of its own, beside the next build.
+Every check passed but one::
+
+   FAIL  placement    3 of 4 items passed
+         fail legal: check_placement: overlap (61491): FILLER_136_1001 (FILLER_ASAP7_75t_SL) overlaps DECAP_855 (DECAPx10_ASAP7_75t_R), ...
+   PASS  ir           2 of 2 items passed
+   Total power      : 2.21e-03 W    Percentage drop  : 0.34 %     (VDD)
+
+The ir item's pass is not a reading of the design. The command takes each
+partition's power from that partition's own sign-off run, and the copied
+checkout held none, so it drew 2.2 mW, the top's own cells alone, and gave
+every partition 0.0 W. The run on the build itself (below) reads 178 mW.
+The drc item was stopped after 50 minutes to free the cores for the next
+build.
+
+The overlaps were not in the routed database: the flow's fill step, in a
+session of its own, placed fill around the decaps. Every routing step of the
+ECO stage removes the fill and decaps, places the decaps again, routes, and
+places fill, and the detailed placer's rows, read before insert_decap, did
+not hold the new decaps. On a copy of the routed database, decaps and fill
+placed in one session overlapped in 61,488 places, and none once
+check_placement had read the rows in between (detailed_placement in its
+place did the same). The ECO routing now calls check_placement before it
+places fill (flow/common/eco_route.tcl).
 
 Not run
 -------
