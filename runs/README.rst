@@ -161,11 +161,11 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - a3bcb2d
    * - `atcam_top_compact <atcam_top_compact.rst>`_
      - atcam_top
-     - compact die, detailed route on the partitions' clock tree views, sized decaps, M8 and M9 at 10.8 um; then on routed views through the final report, its ECO stage not ended
-     - -16.5 placed, +12.7 after the clock tree, -134.5 at global route (estimate); -11.5 routed on routed views, before the ECO stage
-     - -16.5 placed (estimate)
-     - +40.6 at SS, +20.0 at FF after the tree (estimate)
+     - compact die, detailed route on the partitions' clock tree views, sized decaps, M8 and M9 at 10.8 um; then on routed views to GDS with the ECO stage, a first sign-off run (fill over the decaps), and the build on the final partitions with its sign-off run
+     - -16.5 placed, +12.7 after the clock tree, -134.5 at global route (estimate); +5.1 routed and +18.8 after the ECO stage on the final partitions' views
+     - 0 after the ECO stage
+     - +36.4 at SS, +14.4 at FF after the ECO stage
      - 0
-     - 0 router markers, sign-off DRC not run
-     - die 439.56 x 219.78 um, 10,256 cells of its own and 4,603 decaps
-     - 40e59bf
+     - 0 router markers; sign-off DRC passes (194 of 968 windows)
+     - die 439.56 x 219.78 um (96,606 um2), 9,807 cells of its own and 6,936 decaps
+     - 5b77390

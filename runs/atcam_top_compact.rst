@@ -338,12 +338,79 @@ check_placement had read the rows in between (detailed_placement in its
 place did the same). The ECO routing now calls check_placement before it
 places fill (flow/common/eco_route.tcl).
 
+Build on the final partitions
+-----------------------------
+
+The top was built from synthesis to GDS once more, at four threads, on the
+views of the slice after its clock pin slew step and of the key builder's
+signed-off base, with the ECO routing that reads the rows before the fill.
+The decap derivation read 67.7 pF of net load at placement, against 81.0 pF
+on the clock tree views, whose hold buffers had loaded the nets::
+
+   Decaps: 98.0 pF needed for 2.16 mW at 4% droop, 67.7 pF of net load of which 3.9 pF switches, 34.2 pF to place
+   Decaps: 6936 cells, 34.2 pF
+
+The clock tree's hold passes added 1,125 and 1,634 buffers, global route 63,
+and detailed routing went 2,625, 387, 303, 6 and 0. The ECO stage routed 566
+nets again (1,373, 18, 9 and 0) and found no clock leaf over 55 ps at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO stage
+     - After it
+   * - setup at SS
+     - +5.1 ps
+     - +18.8 ps
+   * - hold at SS, FF
+     - +36.3 ps, +14.4 ps
+     - +36.4 ps, +14.4 ps
+   * - latest leaf, skew through the hierarchy at SS
+     - 544.3 ps, 88.0 ps
+     - 544.1 ps, 87.9 ps
+   * - skew through the hierarchy at FF
+     - 119.4 ps
+     - 119.3 ps
+   * - result registers, latest
+     - 493.7 ps
+     - 493.6 ps
+
+The latest leaf and the skew come from the slice's register key7[130]
+(specification, Clock tree). Revision B of the top, on the revision B views,
+found nothing for its hold passes and reads the same.
+
+Its sign-off run::
+
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 3.6046 % (at most 2), 25.2 mV at u_slice1 (167.184, 50.847)
+         fail drop/VSS: 3.8059 % (at most 2), 26.6 mV at u_slice0 (167.184, 169.317)
+   PASS  drc          3 of 3 items passed, 6660 s
+   FAIL  levels       1 of 2 items passed
+         fail lookup_slice: build/signoff/lookup_slice/report.json says FAIL
+   FAIL  record       15 of 18 items passed
+         fail die_area_um2: 96606, recorded as 1.1653e+05 (within 2.33e+03)
+   SIGNOFF FAIL atcam_top (not signed off): 27 passed; failed: ir, levels, record
+
+The placement item passes. With the partitions' own power at one node each
+(178 mW in all), the ir item reads 3.60% and 3.81% at the slices' centre
+nodes, and `make ir-partitions`, which spreads the same power over the
+pins, reads 1.12% and 0.89%, so the 'tool:' rows went back into
+signoff/pending with these figures. The run had read the list before they
+did. The levels item follows the slice's record item, and the record item
+holds release 1.0's die, cell area and core area. The workload power is
+177.95 mW (176.80 mW in release 1.0) and the wire 143,220 um (142,586 um).
+
+The own checks on the same hierarchy all pass: flat timing (setup +12.0 ps
+inside the levels, +168.6 ps across, +0.12 ps at the scan outputs in func
+mode at SS; hold +9.8 ps inside and +18.5 ps across at FF), insertion 487.6
+to 578.5 ps and skew 91.0 ps at SS, scan shift through 24 chains, four-state
+reset, the layout targets and ir-partitions.
+
 Not run
 -------
 
-- Timing, clock and IR figures rest on the partitions' clock tree views and
-  on release 1.0's power, not on routed views or a sign-off run of the
-  compact die.
-- On the clock tree views, the ECO stage, final report, GDS and ``signoff
-  run`` were not run, and the partitions' GDS was not merged. On the routed
-  views the build reached the final report, and its ECO stage did not end.
+- The release run from a clean checkout. Every build here ran at four
+  threads and in separate steps.
+- The revision B sign-off run and checks of this build had not ended when
+  this record was written.

@@ -29,38 +29,58 @@ Work on release 1.1, the compact outline, is under way on main. It keeps the
 RTL, function, latency, partitions' areas and pin edges, and brings the top's
 die under 100,000 um2 (the limit now locked for atcam_top). The slice's shape
 that a 2:1 die gives, 170.208 x 103.680 um for a 439.560 x 219.780 um die
-(96,606 um2), is derived in the specification (Compact outline).
+(96,606 um2), is derived in the specification (Compact outline). Every level
+of both revisions has been built and run through sign-off on this machine,
+stage by stage, but no single `make signoff` from a clean checkout has been
+made, so release 1.0's verdicts and targets table below still stand as the
+project's.
 
-- The slice at that outline now routes: detailed routing ends with no
-  violation in nine iterations (run lookup_slice_compact). Global placement
-  takes a region as its bounding box and does not see the macros inside it,
-  so the earlier regions had put 1,793 cells on the macros, and the key zone
-  was packed to 95% beside them. The regions are now rectangles clear of the
-  macros.
-- The key builder keeps its shape. Both of its revisions were signed off on
-  this machine against main's scripts: SIGNOFF PASS, setup +15.1 ps, hold at
-  FF +7.8 ps (revision A) and +10.0 ps (revision B).
-- The top at the new die was built through detailed routing on the
-  partitions' clock tree views (run atcam_top_compact, estimates). Its grid,
-  bumps, decaps, clock tree and spine are designed again for the new die
-  (specification, Compact outline, Power grid and IR drop, Clock tree).
-- The slice's ECO stage at its former 10 ps setup margin ended at -19.6 ps at
-  SS inside the slice (hold +17.8 ps at SS and +9.1 ps at FF): the routing
-  of its changes lengthened the descriptor read data into the row offset
-  register. It now repairs to 30 ps. That ECO stage routed its 948
-  changed nets with no violation after 30 iterations, and was in its hold
-  passes at the end of the session, so the slice at the new outline is
-  neither signed off nor timed after it, and its revision B has not been run
-  on it.
-- On views of that routed slice (the 10 ps ECO stage), the top routed with no
-  violation. Before its own ECO stage it read -11.5 ps at SS on its write
-  staging, skew 71.7 ps at SS and 103.9 ps at FF through the hierarchy, and
-  the latest result register at 502.4 ps (run atcam_top_compact).
+- The slice at the new outline: `signoff run` passes 28 checks (setup
+  +8.8 ps at SS, hold +20.0 ps at SS and +10.0 ps at FF, IR drop 0.77%),
+  and its revision B 29 (run lookup_slice_compact). The one failed item in
+  each is the record, whose figures are release 1.0's (the slice now takes
+  281,207 um of wire against 219,058 um). Its regions are rectangles clear of
+  the macros, its ECO stage repairs setup to 30 ps, and a clock pin slew step
+  splits any clock leaf over 55 ps at TT (one leaf read 75.1 ps once routed,
+  against 60 ps).
+- The key builder keeps its shape and its signed-off databases of both
+  revisions: SIGNOFF PASS, setup +15.1 ps, hold at FF +7.8 ps (revision A)
+  and +10.0 ps (revision B).
+- The top at the new die, built on the routed views of both partitions (run
+  atcam_top_compact): setup +18.8 ps at SS, hold +36.4 ps at SS and
+  +14.4 ps at FF, and the result registers at 493.6 ps at most. Its sign-off
+  run passes 27 checks, drc (6,660 s) and placement included, and fails
+  three. The ir item ran before its 'tool:' rows went back into
+  signoff/pending, levels fails because the slice's own run fails its record
+  item, and record holds release 1.0's figures (die area 116,528.7 um2
+  recorded against 96,606 um2). A release run with `--record` renews the
+  record. The run of revision B had not ended at this commit. The ir item reads
+  3.60% on VDD and 3.81% on VSS with each partition's power at a single node
+  (6.32% and 7.18% in release 1.0), so its 'tool:' rows stay in
+  signoff/pending with the new figures; `make ir-partitions`, with that power
+  spread over the pins, reads 1.12% and 0.89% (1.38% and 1.91% in release
+  1.0). The die area row has left signoff/pending.
+- Every own check passes on the compact hierarchy of revision A: flat timing
+  in both modes at SS and FF (setup +12.0 ps inside the levels and +0.12 ps
+  at the scan outputs at SS, hold +9.8 ps inside at FF), insertion 487.6 to
+  578.5 ps and skew 91.0 ps at SS (limits 595 and 100 ps), scan shift through
+  24 top chains, four-state reset, the layout targets (SLVT 2.01% at the top,
+  3.44% without its decaps) and ir-partitions. The same checks on revision B
+  had not ended at this commit.
+- A first sign-off run of the top caught its ECO stage covering the decaps
+  that it had placed with 61,488 fill cells, since the detailed placer had
+  not read them. The ECO routing now reads the rows again before it places
+  fill.
 
-The figures in this list come from builds of commits a3bcb2d (slice) and
-40e59bf (top) on this machine. No release 1.1 run has been made, so atcam_top and atcam_top_revb still list
-the 1.0 die of 116,528.7 um2 in signoff/pending, and the verdicts and the
-targets table below are release 1.0's.
+The figures in this list come from builds on this machine of commits
+681ea68 (slice) and 5b77390 (top), at four threads for the slice up to
+global route and for the top. The slice's clock pin slew step ran there
+after its hold passes. A clean build of the slice at 681ea68 at eight
+threads, as the release run pins it and with the ECO stage in its own order,
+matched it stage for stage (1,219 hold buffers at the tree, 15,095
+violations in the first routing iteration, 948 nets routed again by the ECO
+stage) and ended at setup +8.7 ps at SS and hold +20.0 ps at SS and +9.2 ps
+at FF. Its sign-off run had not ended at this commit.
 
 Release 1.0 verdicts:
 
@@ -112,30 +132,32 @@ Closed:
   folder: SIGNOFF PASS, setup +15.1 ps, hold +7.8 ps at FF, as in release 1.0.
   Its revision B on that base: SIGNOFF PASS, setup +15.1 ps, hold +10.0 ps at
   FF, 26 cells added.
+- The compact outline built through sign-off at every level of both
+  revisions on this machine (above): the slice at 170.208 x 103.680 um and
+  the top at 439.560 x 219.780 um, 96,606 um2 against the 100,000 um2 goal.
+- The top's own IR check on the compact die: 1.12% on VDD and 0.89% on VSS.
 
 Open:
-- Release 1.1: the slice's revision B and the top's build on routed views
-  of the compact partitions, the top's revision B, and one `make signoff`
-  from a clean checkout of both revisions. doc/integration.rst and the
-  targets table quote release 1.0. The top's ir 'tool:' rows have not been
-  tried again on the new die.
-- The compact slice's clock leaves spread 63 ps after routing (25 ps at the
-  tree), over the specification's 40 ps window inside a partition, and the
-  top then reads 103.9 ps of skew at FF through the hierarchy (71.7 ps at
-  SS, where the limit is signed). The cause has not been traced.
-- The top's ir items in both revisions ('tool:' rows in signoff/pending):
-  sign-off reads 6.32% on VDD and 7.18% on VSS against the top's 2.0%
-  (revision B 6.32% and 7.17%), because it draws each partition's whole power
-  at a single node at the instance's centre, as its own voltage file shows
-  (runs/signoff_clean.rst). `make ir-partitions`, with the same power spread
-  over the pins, reads 1.38% and 1.91% and stands in for it. Tried again alone
-  before the release run, the item read the same.
-- Hold at FF is thinner than the 10 ps that the ECO stage aims at in two
-  places: the key builder's own +7.8 ps (the pass reached +10.3 ps on its own
-  extraction, and the final extraction reads less), and the top's revision B
-  in shift mode, +4.1 ps from the lfv_sideband port, which flat timing reads
-  as +1.6 ps. Flat timing at FF reads +6.9 ps from the key builder into the
-  top. All are met.
+- Release 1.1: one `make signoff` from a clean checkout of both revisions,
+  its record in runs/ and the record figures of runs/signoff.csv, which are
+  still release 1.0's. doc/integration.rst and the targets table quote
+  release 1.0.
+- The compact slice's clock leaves spread 85 ps after its ECO stage (25 ps
+  at the tree), over the specification's 40 ps window inside a partition.
+  The latest register is the only sink of a leaf 83 um from its spreading
+  buffer, whose routed leg is far slower than the tree's M5 estimate. The top
+  then reads 87.9 ps of skew through the hierarchy at SS, within the 100 ps
+  limit, and 119.3 ps at FF, where it is reported only. A tighter gathering
+  span for the spreading buffers has not been tried.
+- The own checks (flat timing, insertion and skew, scan shift, four-state
+  reset, layout targets, ir-partitions) have not been run on the compact
+  hierarchy.
+- Thin margins, all met. On the compact hierarchy, flat setup at SS reads
+  +0.12 ps at the scan outputs in func mode (30% of the period, against
+  +14.3 ps in release 1.0), and flat hold at FF +9.8 ps inside the slices.
+  In release 1.0, hold at FF was +7.8 ps in the key builder (the pass reached
+  +10.3 ps on its own extraction) and +4.1 ps in the top's revision B in
+  shift mode from the lfv_sideband port, which flat timing read as +1.6 ps.
 - Cell counts stay above the plan's estimates, as derived in the
   specification (Measured at first synthesis): key builder 31,003
   synthesized against about 22,000, slice 23,890.
