@@ -54,7 +54,7 @@ project's.
   signoff/pending, levels fails because the slice's own run fails its record
   item, and record holds release 1.0's figures (die area 116,528.7 um2
   recorded against 96,606 um2). A release run with `--record` renews the
-  record. The run of revision B had not ended at this commit. The ir item reads
+  record. Revision B passes 28 checks and fails the same three. The ir item reads
   3.60% on VDD and 3.81% on VSS with each partition's power at a single node
   (6.32% and 7.18% in release 1.0), so its 'tool:' rows stay in
   signoff/pending with the new figures; `make ir-partitions`, with that power
@@ -65,8 +65,9 @@ project's.
   at the scan outputs at SS, hold +9.8 ps inside at FF), insertion 487.6 to
   578.5 ps and skew 91.0 ps at SS (limits 595 and 100 ps), scan shift through
   24 top chains, four-state reset, the layout targets (SLVT 2.01% at the top,
-  3.44% without its decaps) and ir-partitions. The same checks on revision B
-  had not ended at this commit.
+  3.44% without its decaps) and ir-partitions. They pass on revision B too
+  (flat setup +0.25 ps at the scan outputs, hold +10.0 ps inside at FF, skew
+  91.0 ps).
 - A first sign-off run of the top caught its ECO stage covering the decaps
   that it had placed with 61,488 fill cells, since the detailed placer had
   not read them. The ECO routing now reads the rows again before it places
@@ -80,7 +81,9 @@ threads, as the release run pins it and with the ECO stage in its own order,
 matched it stage for stage (1,219 hold buffers at the tree, 15,095
 violations in the first routing iteration, 948 nets routed again by the ECO
 stage) and ended at setup +8.7 ps at SS and hold +20.0 ps at SS and +9.2 ps
-at FF. Its sign-off run had not ended at this commit.
+at FF. Its sign-off run passed 27 checks and failed only the record (the
+checkout had no lock beside it to compare). Run alone with the rows in
+signoff/pending, the top's ir item reads OPEN.
 
 Release 1.0 verdicts:
 
