@@ -5,9 +5,9 @@ The key partitioner is delivered as one hard block, atcam_top, which holds
 the key builder and four lookup slices as hardened partitions and the top's
 own logic around them. The chip places atcam_top alone. The partitions' views
 are handed over beside the top's for hierarchical timing, extraction and LVS.
-The die is 482.760 x 241.380 um (2:1), routed on M1 to M7 with the supply mesh
-on M8 and M9, and the partitions use M1 to M6 only (specification, RTL freeze
-and Spine).
+The die is 439.560 x 219.780 um (2:1, 96,606 um2), routed on M1 to M7 with the
+supply mesh on M8 and M9, and the partitions use M1 to M6 only
+(specification, Compact outline and Spine).
 
 These notes cover what the chip must provide at the block's boundary. What
 each port carries, the ring packets, the registers and the reset behavior are
@@ -75,30 +75,31 @@ Clocks
      - clk, south edge, SW corner
      - 888.9 ps (1.125 GHz)
      - 10 ns
-     - 472.0 to 549.6 ps, mean 501.8 ps
+     - 477.0 to 575.6 ps, mean 512.0 ps
    * - ring_clk
      - ring_clk, beside clk
      - 5 ns (200 MHz), asynchronous to clk
      - 10 ns
-     - 515.9 to 534.3 ps
+     - 524.7 to 531.3 ps
 
 The specification's limits are 595 ps of insertion and 100 ps of skew at SS,
 counted from the clk pin to every register and SRAM clock pin through the
-hierarchy. The skew of clk is 77.6 ps. Insertion and skew come from the flat
-measurement over every level's own netlist and extraction (``make
-clock-skew``, run signoff_release). By the top's clock report, which takes the
-partitions' leaves from their views, insertion at FF is 357.7 ps at most with
-70.2 ps of skew (run signoff_release).
+hierarchy. The skew of clk is 98.6 ps, which leaves 1.4 ps of the limit
+(Open items). Insertion and skew come from the flat measurement over every
+level's own netlist and extraction (``make clock-skew``, run
+signoff_release_1_1). By the top's clock report, which takes the partitions'
+leaves from their views, insertion at FF is 403.6 ps at most with 124.6 ps of
+skew (run signoff_release_1_1).
 
 The block has its own clock trees from its two pins, and the chip must not
 add a tree inside the outline. Two arrivals matter to the neighbors.
 
-- The east output registers are clocked at 451.7 to 467.2 ps at SS, below the
+- The east output registers are clocked at 467.1 to 488.2 ps at SS, below the
   500 ps on which the result budget rests.
 - The key builder's leaves, which hold the vector input registers, lie at
-  452.6 to 506.1 ps at SS (mean 479.9 ps).
+  446.2 to 499.7 ps at SS (mean 473.5 ps).
 
-Both figures are from the top's clock report in run signoff_release.
+Both figures are from the top's clock report in run signoff_release_1_1.
 
 Port timing
 -----------
@@ -162,21 +163,21 @@ neighbors' clocks therefore comes out of the hold margins below.
      - Result
      - Run
    * - setup at SS, worst port
-     - +30.7 ps (scan_out[12] from u_slice2), against the partitions' views
-     - signoff_release, sign-off
+     - +42.6 ps (scan_out[13] from u_slice2), against the partitions' views
+     - signoff_release_1_1, sign-off
    * - output hold at SS, res_*
-     - +32.1 ps (res_pointer[62])
-     - signoff_release, sign-off
+     - +40.4 ps (res_valid[1])
+     - signoff_release_1_1, sign-off
    * - output hold at FF, ring_out_*
-     - +29.6 ps (ring_out_valid)
-     - signoff_release, sign-off
+     - +30.8 ps (ring_out_data[1])
+     - signoff_release_1_1, sign-off
    * - port skew at the output registers
-     - 41.5 ps, 44.4 ps allowed
-     - signoff_release, sign-off
+     - 32.7 ps, 44.4 ps allowed
+     - signoff_release_1_1, sign-off
    * - flat timing at the ports, func
-     - setup +14.3 ps at SS (scan outputs), setup from scan_in untimed in
-       func mode; hold +24.7 ps at SS and +18.0 ps at FF
-     - signoff_release, own checks
+     - setup +10.6 ps at SS (scan outputs), setup from scan_in untimed in
+       func mode; hold +34.1 ps at SS and +16.1 ps at FF
+     - signoff_release_1_1, own checks
 
 The reset inputs are bounded to one clk period (888.89 ps) from the pin to
 their synchronizers, without a hold check. Inside the block, the clock
@@ -224,23 +225,23 @@ outside the 3%.
      - Run
    * - lookup_slice (each of four)
      - 1.0%
-     - 0.43%
-     - 41.9 mW
-     - signoff_release
+     - 0.77%
+     - 42.2 mW
+     - signoff_release_1_1
    * - key_builder
      - 1.0%
      - 0.37%
      - 7.12 mW
-     - signoff_release
+     - signoff_release_1_1
    * - atcam_top, whole block
      - 2.0%
-     - 1.38% VDD, 1.91% VSS
-     - 176.80 mW
-     - signoff_release
+     - 1.155% VDD, 0.955% VSS
+     - 177.98 mW
+     - signoff_release_1_1
 
 The top's figures draw each partition's power from that partition's own run,
 spread over its supply pins (``make ir-partitions``). The sign-off command's
-own reading is 6.32% and 7.18% (below, Open items).
+own reading is 3.60% and 3.81% (below, Open items).
 
 Resets
 ------
@@ -289,7 +290,7 @@ ignored. Capture runs with scan_en at 0 on the test clocks. Shift is timed at
 A chain stays inside one level and one clock domain and holds at most 1,000
 flops, and the longest holds 555. Every chain was flushed at 100 MHz in the
 shift simulation of the final netlists (``make scan-shift``, run
-signoff_release). SDFH flops have only a QN output, so each flop inverts, and
+signoff_release_1_1). SDFH flops have only a QN output, so each flop inverts, and
 whether a chain returns its data inverted depends on its length and on any
 inverter on its path. ``make scan-shift`` prints both for every chain from its
 trace of the final netlists. The synchronizer and reset synchronizer stages
@@ -338,12 +339,10 @@ not.
   over the ring (review R6).
 
 Revision B's port timing, clock arrivals and IR drop equal revision A's in
-the tables above (run signoff_release). What differs is the key builder's FF
-hold (+10.0 ps against +7.8 ps), the top's shift-mode hold at FF (+4.1 ps, on
-the lfv_sideband port into the key builder, which only revision B
-times), flat hold at FF inside the levels (+12.0 ps against +9.8 ps) and at
-the ports in shift mode (+1.6 ps at lfv_sideband against +22.2 ps), and the
-power on the workload (176.67 mW against 176.80 mW).
+the tables above (run signoff_release_1_1). What differs is the partitions'
+hold at FF (key builder +10.0 ps against +7.8 ps, slice +10.0 ps against
++9.2 ps), flat hold at FF inside the levels (+10.0 ps against +9.2 ps), and
+the power on the workload (177.83 mW against 177.98 mW).
 
 Estimates
 ---------
@@ -365,21 +364,24 @@ from the netlist, the parasitics and the shift SDC.
 Open items
 ----------
 
-Both revisions of both partitions are signed off (run signoff_release). The
-top is not signed off in either revision while its IR items stand.
+Both revisions of both partitions are signed off (run signoff_release_1_1).
+The top is not signed off in either revision while its IR items stand.
 
-- The sign-off command's IR item reads 6.32% on VDD and 7.17% to 7.18% on VSS
+- The sign-off command's IR item reads 3.60% on VDD and 3.80% to 3.81% on VSS
   against the top's 2.0%, in both revisions, because it draws each
   partition's whole power at a single node at the instance's centre. It is
   listed as a fault of the command. With the power spread over the pins, the
-  project's own check reads 1.38% and 1.91%, so VSS has little margin left
-  (run signoff_release, the evidence in run signoff_clean, and the
-  specification, Power grid and IR drop).
-- Hold at FF is under the 10 ps that the ECO stage aims at in the key
-  builder's revision A (+7.8 ps) and in the top's revision B in shift mode
-  (+4.1 ps). Flat timing reads +6.9 ps at FF from the key builder into the
-  top.
-- The port skew at the result registers is 41.5 ps of the 44.4 ps allowed.
+  project's own check reads 1.155% and 0.955% (run signoff_release_1_1, the
+  evidence in run signoff_clean, and the specification, Power grid and IR
+  drop).
+- Skew through the hierarchy is 98.6 ps at SS, 1.4 ps inside the 100 ps
+  limit. The latest sink is a slice register whose leaf hangs far from its
+  spreading buffer, and the earliest a key builder register (run
+  signoff_release_1_1, Skew through the hierarchy). At FF, where it is
+  reported only, the flat measurement reads 132.0 ps.
+- Hold at FF is under the 10 ps that the ECO stage aims at in revision A of
+  the key builder (+7.8 ps) and of the slice (+9.2 ps). Flat timing reads
+  +6.9 ps at FF from the key builder into the top.
 - The DRC deck ran on a sample of each level's windows, and markers in rules
   that stock blocks also break are not judged.
 

@@ -1086,6 +1086,12 @@ Without that register the skew would be about 66 ps. Spreading buffers that
 gather leaves within 90 um allow such a leg, and a tighter span is the fix
 at the tree that has not been tried.
 
+In the release 1.1 run the key builder's pin came out at 302.8 ps, 13.5 ps
+earlier than the tree's estimate after padding, which moves in 24 ps steps
+at SS. Skew through the hierarchy read 98.6 ps at SS, from the key builder's
+key_data[49] at 477.0 ps to the slice's key7[130] at 575.6 ps, 1.4 ps inside
+the limit (run signoff_release_1_1).
+
 Port timing
 -----------
 

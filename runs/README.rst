@@ -169,3 +169,23 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - 0 router markers; sign-off DRC passes (194 of 968 windows)
      - die 439.56 x 219.78 um (96,606 um2), 9,807 cells of its own and 6,936 decaps
      - 5b77390
+   * - `signoff_release_1_1 <signoff_release_1_1.rst>`_
+     - lookup_slice, key_builder
+     - release 1.1 (compact outline): one make signoff from a clean checkout, both revisions: SIGNOFF PASS
+     - 0 (worst +8.7 slice, +15.1 key builder)
+     - 0
+     - slice +20.0 at SS, +9.2 at FF (revision B +10.0); key builder +44.6, +7.8 (revision B +10.0)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - slice 170.208 x 103.680 um, 27,866 cells (revision B 27,896); key builder 34,736 (34,762)
+     - 364fb72
+   * - `signoff_release_1_1 <signoff_release_1_1.rst>`_
+     - atcam_top
+     - release 1.1 (compact outline): one make signoff from a clean checkout, both revisions: SIGNOFF OPEN on the ir 'tool:' rows alone
+     - 0 (worst +11.0, estimate)
+     - 0
+     - +23.8 at SS, +16.1 at FF (estimate)
+     - 0
+     - 0 router markers, 0 judged DRC markers
+     - die 439.56 x 219.78 um (96,606 um2), 9,982 cells of its own
+     - 364fb72

@@ -2,36 +2,36 @@ name,figure,value
 atcam_top,bench_cycles,27183
 atcam_top,bench_keys_per_cycle,1
 atcam_top,bench_latency_cycles,12
-atcam_top,cell_area_um2,1124.44
-atcam_top,core_area_um2,116268
-atcam_top,die_area_um2,116529
+atcam_top,cell_area_um2,1164.1
+atcam_top,core_area_um2,96369.1
+atcam_top,die_area_um2,96606.5
 atcam_top,excepted_endpoints,1752
 atcam_top,exceptions,21
-atcam_top,hold_slack_ns,0.014395
+atcam_top,hold_slack_ns,0.016076
 atcam_top,max_delays_ns,0.88889
 atcam_top,period_ns,0.88889
-atcam_top,power_mw,176.802
-atcam_top,setup_slack_ns,0.030676
+atcam_top,power_mw,177.98
+atcam_top,setup_slack_ns,0.010956
 atcam_top,synth_cells,4385
-atcam_top,timed_endpoints,8107
-atcam_top,wire_length_um,142586
+atcam_top,timed_endpoints,8109
+atcam_top,wire_length_um,143503
 atcam_top_revb,bench_cycles,27183
 atcam_top_revb,bench_keys_per_cycle,1
 atcam_top_revb,bench_latency_cycles,12
-atcam_top_revb,cell_area_um2,1124.44
-atcam_top_revb,core_area_um2,116268
-atcam_top_revb,die_area_um2,116529
+atcam_top_revb,cell_area_um2,1164.1
+atcam_top_revb,core_area_um2,96369.1
+atcam_top_revb,die_area_um2,96606.5
 atcam_top_revb,eco_cells,0
 atcam_top_revb,excepted_endpoints,1752
 atcam_top_revb,exceptions,21
-atcam_top_revb,hold_slack_ns,0.004081
+atcam_top_revb,hold_slack_ns,0.016076
 atcam_top_revb,max_delays_ns,0.88889
 atcam_top_revb,period_ns,0.88889
-atcam_top_revb,power_mw,176.672
-atcam_top_revb,setup_slack_ns,0.030683
+atcam_top_revb,power_mw,177.834
+atcam_top_revb,setup_slack_ns,0.010956
 atcam_top_revb,synth_cells,4385
-atcam_top_revb,timed_endpoints,8109
-atcam_top_revb,wire_length_um,142586
+atcam_top_revb,timed_endpoints,8111
+atcam_top_revb,wire_length_um,143503
 key_builder,bench_cycles,27183
 key_builder,bench_keys_per_cycle,1
 key_builder,bench_latency_cycles,12
@@ -66,31 +66,31 @@ key_builder_revb,wire_length_um,268228
 lookup_slice,bench_cycles,27183
 lookup_slice,bench_keys_per_cycle,1
 lookup_slice,bench_latency_cycles,12
-lookup_slice,cell_area_um2,3626.48
-lookup_slice,core_area_um2,17204.9
-lookup_slice,die_area_um2,17815.1
+lookup_slice,cell_area_um2,3589.67
+lookup_slice,core_area_um2,17060.2
+lookup_slice,die_area_um2,17647.2
 lookup_slice,excepted_endpoints,0
 lookup_slice,exceptions,2
-lookup_slice,hold_slack_ns,0.015305
+lookup_slice,hold_slack_ns,0.009227
 lookup_slice,period_ns,0.88889
-lookup_slice,power_mw,41.875
-lookup_slice,setup_slack_ns,0.013538
+lookup_slice,power_mw,42.1523
+lookup_slice,setup_slack_ns,0.00872
 lookup_slice,synth_cells,23890
-lookup_slice,timed_endpoints,10944
-lookup_slice,wire_length_um,219058
+lookup_slice,timed_endpoints,10954
+lookup_slice,wire_length_um,281178
 lookup_slice_revb,bench_cycles,27183
 lookup_slice_revb,bench_keys_per_cycle,1
 lookup_slice_revb,bench_latency_cycles,12
-lookup_slice_revb,cell_area_um2,3628.85
-lookup_slice_revb,core_area_um2,17204.9
-lookup_slice_revb,die_area_um2,17815.1
-lookup_slice_revb,eco_cells,27
+lookup_slice_revb,cell_area_um2,3592.25
+lookup_slice_revb,core_area_um2,17060.2
+lookup_slice_revb,die_area_um2,17647.2
+lookup_slice_revb,eco_cells,30
 lookup_slice_revb,excepted_endpoints,0
 lookup_slice_revb,exceptions,2
-lookup_slice_revb,hold_slack_ns,0.015306
+lookup_slice_revb,hold_slack_ns,0.010033
 lookup_slice_revb,period_ns,0.88889
-lookup_slice_revb,power_mw,41.8466
-lookup_slice_revb,setup_slack_ns,0.013538
+lookup_slice_revb,power_mw,42.1205
+lookup_slice_revb,setup_slack_ns,0.008889
 lookup_slice_revb,synth_cells,23900
-lookup_slice_revb,timed_endpoints,10944
-lookup_slice_revb,wire_length_um,219089
+lookup_slice_revb,timed_endpoints,10954
+lookup_slice_revb,wire_length_um,281230

@@ -10,107 +10,73 @@ builder partition, four lookup slice partitions and a top, with 33 SRAM macros.
 
 ![atcam_top routed](runs/atcam_top_route.png)
 
-*The routed top with both partitions merged (run signoff_release): the key
-builder in the west column over the top's SW region, the four slices around
-the horizontal spine, M2 to M7 shown.*
+*The routed top of release 1.1 with both partitions merged (run
+signoff_release_1_1): the key builder in the west column over the top's SW
+region, the four slices around the horizontal spine, M2 to M7 shown.*
 
 ## Status
 
-Release 1.0 is commit 2d67e2d, and it stays buildable from that commit. From a
-clean checkout of it, with an empty build folder, one `make signoff` rebuilt
-every level of both revisions to GDS and signed them off in 4 hours 22
-minutes without a restart (runs/signoff_release.rst, with the time of every
-stage). RTL is frozen at 1a2ecc4 (specification, RTL freeze), and the two
-late changes are made as revision B by scripts on the routed revision A
-databases (specification, Late changes (revision B)). The verdicts and the
-targets table below are release 1.0's.
+Release 1.1 is commit 364fb72, the compact outline. It keeps release 1.0's
+RTL, function, latency, partitions' areas and pin edges, and brings the die
+to 439.560 x 219.780 um (96,606 um2, within the 100,000 um2 limit) with slices
+of 170.208 x 103.680 um (specification, Compact outline). From a clean
+checkout of it, with an empty build folder, one `make signoff` rebuilt every
+level of both revisions to GDS and ran sign-off and the own checks in
+6 hours 54 minutes without a restart (runs/signoff_release_1_1.rst, with the time of
+every stage). Release 1.0, at 482.760 x 241.380 um, is commit 2d67e2d and
+stays buildable from that commit (runs/signoff_release.rst). RTL is frozen at
+1a2ecc4 (specification, RTL freeze), and the two late changes are made as
+revision B by scripts on the routed revision A databases (specification, Late
+changes (revision B)).
 
-Work on release 1.1, the compact outline, is under way on main. It keeps the
-RTL, function, latency, partitions' areas and pin edges, and brings the top's
-die under 100,000 um2 (the limit now locked for atcam_top). The slice's shape
-that a 2:1 die gives, 170.208 x 103.680 um for a 439.560 x 219.780 um die
-(96,606 um2), is derived in the specification (Compact outline). Every level
-of both revisions has been built and run through sign-off on this machine,
-stage by stage, but no single `make signoff` from a clean checkout has been
-made, so release 1.0's verdicts and targets table below still stand as the
-project's.
-
-- The slice at the new outline: `signoff run` passes 28 checks (setup
-  +8.8 ps at SS, hold +20.0 ps at SS and +10.0 ps at FF, IR drop 0.77%),
-  and its revision B 29 (run lookup_slice_compact). The one failed item in
-  each is the record, whose figures are release 1.0's (the slice now takes
-  281,207 um of wire against 219,058 um). Its regions are rectangles clear of
-  the macros, its ECO stage repairs setup to 30 ps, and a clock pin slew step
-  splits any clock leaf over 55 ps at TT (one leaf read 75.1 ps once routed,
-  against 60 ps).
-- The key builder keeps its shape and its signed-off databases of both
-  revisions: SIGNOFF PASS, setup +15.1 ps, hold at FF +7.8 ps (revision A)
-  and +10.0 ps (revision B).
-- The top at the new die, built on the routed views of both partitions (run
-  atcam_top_compact): setup +18.8 ps at SS, hold +36.4 ps at SS and
-  +14.4 ps at FF, and the result registers at 493.6 ps at most. Its sign-off
-  run passes 27 checks, drc (6,660 s) and placement included, and fails
-  three. The ir item ran before its 'tool:' rows went back into
-  signoff/pending, levels fails because the slice's own run fails its record
-  item, and record holds release 1.0's figures (die area 116,528.7 um2
-  recorded against 96,606 um2). A release run with `--record` renews the
-  record. Revision B passes 28 checks and fails the same three. The ir item reads
-  3.60% on VDD and 3.81% on VSS with each partition's power at a single node
-  (6.32% and 7.18% in release 1.0), so its 'tool:' rows stay in
-  signoff/pending with the new figures; `make ir-partitions`, with that power
-  spread over the pins, reads 1.12% and 0.89% (1.38% and 1.91% in release
-  1.0). The die area row has left signoff/pending.
-- Every own check passes on the compact hierarchy of revision A: flat timing
-  in both modes at SS and FF (setup +12.0 ps inside the levels and +0.12 ps
-  at the scan outputs at SS, hold +9.8 ps inside at FF), insertion 487.6 to
-  578.5 ps and skew 91.0 ps at SS (limits 595 and 100 ps), scan shift through
-  24 top chains, four-state reset, the layout targets (SLVT 2.01% at the top,
-  3.44% without its decaps) and ir-partitions. They pass on revision B too
-  (flat setup +0.25 ps at the scan outputs, hold +10.0 ps inside at FF, skew
-  91.0 ps).
-- A first sign-off run of the top caught its ECO stage covering the decaps
-  that it had placed with 61,488 fill cells, since the detailed placer had
-  not read them. The ECO routing now reads the rows again before it places
-  fill.
-
-The figures in this list come from builds on this machine of commits
-681ea68 (slice) and 5b77390 (top), at four threads for the slice up to
-global route and for the top. The slice's clock pin slew step ran there
-after its hold passes. A clean build of the slice at 681ea68 at eight
-threads, as the release run pins it and with the ECO stage in its own order,
-matched it stage for stage (1,219 hold buffers at the tree, 15,095
-violations in the first routing iteration, 948 nets routed again by the ECO
-stage) and ended at setup +8.7 ps at SS and hold +20.0 ps at SS and +9.2 ps
-at FF. Its sign-off run passed 27 checks and failed only the record (the
-checkout had no lock beside it to compare). Run alone with the rows in
-signoff/pending, the top's ir item reads OPEN.
-
-Release 1.0 verdicts:
-
-| Configuration | Sign-off verdict |
+| Configuration | Release 1.1 sign-off verdict |
 |---|---|
-| lookup_slice | SIGNOFF PASS |
-| key_builder | SIGNOFF PASS |
+| lookup_slice | SIGNOFF PASS, 28 checks |
+| key_builder | SIGNOFF PASS, 28 checks |
 | atcam_top | SIGNOFF OPEN: 28 checks pass, ir open on its 'tool:' rows |
-| lookup_slice_revb | SIGNOFF PASS |
-| key_builder_revb | SIGNOFF PASS |
+| lookup_slice_revb | SIGNOFF PASS, 29 checks |
+| key_builder_revb | SIGNOFF PASS, 29 checks |
 | atcam_top_revb | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' rows |
 
 The partitions of both revisions are signed off. The top is not signed off in
-either revision while its ir rows stand in signoff/pending: the command draws
-each partition's whole power at a single node at the instance's centre, and
-the project's own IR check, with the same power spread over the pins, stands
-in for it (below). Every own check passes on both hierarchies.
+either revision while its ir rows stand in signoff/pending. The command draws
+each partition's whole power at a single node at the instance's centre and
+reads 3.60% on VDD and 3.81% on VSS (6.32% and 7.18% in release 1.0). The
+project's own IR check, with the same power spread over the pins, stands in
+for it and reads 1.155% on VDD and 0.955% on VSS against the top's 2.0%. Every own check passes on both hierarchies.
+
+What release 1.1 changed, from the two release runs:
+
+| Figure | Release 1.0 (2d67e2d) | Release 1.1 (364fb72) |
+|---|---|---|
+| Die | 482.760 x 241.380 um, 116,528.7 um2 | 439.560 x 219.780 um, 96,606 um2 |
+| Slice | 191.808 x 92.880 um, 17,815 um2 | 170.208 x 103.680 um, 17,647 um2 |
+| Slice setup at SS, hold at SS and FF | +13.5, +36.8, +15.3 ps | +8.7, +20.0, +9.2 ps |
+| Slice wire, placed cells | 219,058 um, 28,850 | 281,178 um, 27,866 |
+| Slice IR drop | 0.43% | 0.77% |
+| Top setup at SS, hold at SS and FF (estimates) | +30.7, +30.6, +14.4 ps | +11.0, +23.8, +16.1 ps |
+| Top wire, cells of its own | 142,586 um, 9,523 | 143,503 um, 9,982 (and 6,968 decaps) |
+| Power on the workload | 176.80 mW | 177.98 mW |
+| Skew through the hierarchy at SS (limit 100 ps) | 77.6 ps | 98.6 ps |
+| Top IR drop, own check (limit 2%) | 1.38% VDD, 1.91% VSS | 1.155% VDD, 0.955% VSS |
+| `make signoff` | 4 h 22 min | 6 hours 54 minutes |
+
+The key builder is unchanged.
 
 Closed:
 - RTL of every level at full size (ENTRIES_PER_ROW = 2, 33 macros), with the
   review cases R1 to R31 answered (doc/design_review.rst), R25 to R31 from
   the review of the late changes.
 - Both late changes: patches in eco/revb, reference model and bench for both
-  revisions, scripts on the routed databases (27 cells in the slice, 26 in
-  the key builder, none moved), each proved equivalent and signed off.
+  revisions, scripts on the routed databases (30 cells added in the slice and
+  26 in the key builder, hold buffers included, none moved), each proved
+  equivalent and signed off.
+- The compact outline: the die from 116,528.7 to 96,606 um2 (17% less) at the
+  same function, partitions' areas and starting utilization, every level of
+  both revisions rebuilt and run through sign-off from one clean checkout.
 - Hold in every level's ECO stage: passes at FF and at SS with one corner
-  loaded, after routing, aiming at 10 ps.
+  loaded, after routing, aiming at 10 ps. The slice's ECO stage repairs setup
+  to 30 ps and splits any clock leaf over 55 ps at TT.
 - The flat setup miss on two scan inputs into the east pair: the func SDC
   leaves the setup of scan_in untimed, with its reason and proof
   (doc/constraints.rst, Exceptions).
@@ -118,49 +84,36 @@ Closed:
   insertion and skew, scan shift through every chain, four-state reset on the
   RTL and every netlist, layout targets, and the top's IR drop with partition
   power spread over the pins.
-- Hand-off views of both revisions of every level (`make handoff`), written
-  from the release run's databases.
+- Hand-off views of both revisions of every level, written from the release
+  run's databases (`make handoff-REVISION-LEVEL`, then `make handoff-base
+  handoff-revb` for the manifests).
 - CI: bench, mutants and coverage on every level, revision B's lock, design
   and bench, the slice through global placement and every level's early run.
-- Revision B's bench catches what revision A's does. revb_ecc repeats every
-  step of ecc_sweep and ecc_mask after its own, from the same vectors, so
-  rewrite is back among revision B's twelve runs. The wrong correction in the
-  decoder of entry 1, group 1 (mutant 8 of the slice) is caught there, and the
-  slice catches 29 of 30 and 20 of 20 mutants in both revisions (signoff run
-  --only bench,mutants on lookup_slice_revb).
+- Revision B's bench catches what revision A's does: revb_ecc repeats every
+  step of ecc_sweep and ecc_mask after its own, and the slice catches 29 of 30
+  and 20 of 20 mutants in both revisions.
 - One copy of the clock tree, scan and late-change steps in flow/common, with
-  each level's differences as settings; the top keeps its own trunk,
+  each level's differences as settings. The top keeps its own trunk,
   balancing, chain plan and reports.
-- The key builder on main, rebuilt on this machine from an empty build
-  folder: SIGNOFF PASS, setup +15.1 ps, hold +7.8 ps at FF, as in release 1.0.
-  Its revision B on that base: SIGNOFF PASS, setup +15.1 ps, hold +10.0 ps at
-  FF, 26 cells added.
-- The compact outline built through sign-off at every level of both
-  revisions on this machine (above): the slice at 170.208 x 103.680 um and
-  the top at 439.560 x 219.780 um, 96,606 um2 against the 100,000 um2 goal.
-- The top's own IR check on the compact die: 1.12% on VDD and 0.89% on VSS.
 
 Open:
-- Release 1.1: one `make signoff` from a clean checkout of both revisions,
-  its record in runs/ and the record figures of runs/signoff.csv, which are
-  still release 1.0's. doc/integration.rst and the targets table quote
-  release 1.0.
-- The compact slice's clock leaves spread 85 ps after its ECO stage (25 ps
-  at the tree), over the specification's 40 ps window inside a partition.
-  The latest register is the only sink of a leaf 83 um from its spreading
-  buffer, whose routed leg is far slower than the tree's M5 estimate. The top
-  then reads 87.9 ps of skew through the hierarchy at SS, within the 100 ps
-  limit, and 119.3 ps at FF, where it is reported only. A tighter gathering
-  span for the spreading buffers has not been tried.
-- The own checks (flat timing, insertion and skew, scan shift, four-state
-  reset, layout targets, ir-partitions) have not been run on the compact
-  hierarchy.
-- Thin margins, all met. On the compact hierarchy, flat setup at SS reads
-  +0.12 ps at the scan outputs in func mode (30% of the period, against
-  +14.3 ps in release 1.0), and flat hold at FF +9.8 ps inside the slices.
-  In release 1.0, hold at FF was +7.8 ps in the key builder (the pass reached
-  +10.3 ps on its own extraction) and +4.1 ps in the top's revision B in
-  shift mode from the lfv_sideband port, which flat timing read as +1.6 ps.
+- The top's ir item, in both revisions, on its 'tool:' rows (above).
+- Skew through the hierarchy reads 98.6 ps at SS, inside the 100 ps limit
+  by 1.4 ps. The latest sink is the slice register key7[130] at
+  575.6 ps, the only sink of a leaf 83 um from its spreading buffer, whose
+  routed leg is far slower than the tree's M5 estimate, so the slice's own
+  registers spread 85.7 ps against the specification's 40 ps window. The
+  earliest is a key builder register at 477.0 ps: the top pads the key
+  builder's branch in 24 ps steps at SS, and its routed pin arrival
+  (302.8 ps) came out 13.5 ps earlier than the tree's estimate. A tighter
+  gathering span for the slice's spreading buffers, the fix at the tree, has
+  not been tried. At FF, where skew is reported only, the top's clock report
+  reads 124.6 ps.
+- Thin margins, all met in the release run: slice setup +8.7 ps at SS and
+  hold +9.2 ps at FF, key builder hold +7.8 ps at FF (its pass reached
+  +10.3 ps on its own extraction), and flat hold at FF +9.2 ps inside the levels and +6.9 ps from the key builder into the top.
+- The DRC deck runs on a sample of each level's windows (194 of 968 at the
+  top), and markers in rules that stock blocks also break are not judged.
 - Cell counts stay above the plan's estimates, as derived in the
   specification (Measured at first synthesis): key builder 31,003
   synthesized against about 22,000, slice 23,890.
@@ -169,25 +122,26 @@ Open:
 |---|---|---|---|
 | Throughput | 1 key per cycle | 1.000 | 1.000 |
 | Latency | at most 16 cycles | 12 cycles | 12 cycles |
-| Cells, slice | about 22,000 (24,000 derived) | 23,890 synthesized, 28,850 placed | 28,877 placed (27 added) |
+| Die area | at most 100,000 um2 | 96,606 um2 | 96,606 um2 |
+| Cells, slice | about 22,000 (24,000 derived) | 23,890 synthesized, 27,866 placed | 27,896 placed (30 added) |
 | Cells, key builder | about 22,000 (31,000 derived) | 31,003 synthesized, 34,736 placed | 34,762 placed (26 added) |
-| Cells, top of its own | about 10,000 | 4,385 synthesized, 9,523 placed | 9,523 placed (the same database) |
-| Late change cells | at most 300 added or resized, 1% moved | | slice 27 and 0, key builder 26 and 0, top 0 and 0 |
+| Cells, top of its own | about 10,000 | 4,385 synthesized, 9,982 placed | 9,982 placed (the same database) |
+| Late change cells | at most 300 added or resized, 1% moved | | slice 30 and 0, key builder 26 and 0, top 0 and 0 |
 | SRAM macros | 33 | 33 | 33 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 29, 20; key builder 30, 20; top 29, 20 | slice 29, 20; key builder 30, 20; top 29, 20 (slice rerun after the revb_ecc change) |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 29, 20; key builder 30, 20; top 29, 20 | slice 29, 20; key builder 30, 20; top 29, 20 |
 | Coverage | 90% lines and branches | 100% on every level | 100% on every level |
-| Setup at SS | met | slice +13.5 ps, key builder +15.1 ps, top +30.7 ps | slice +13.5 ps, key builder +15.1 ps, top +30.7 ps |
-| Hold at SS, FF | met | slice +36.8, +15.3 ps; key builder +44.6, +7.8 ps; top +30.6, +14.4 ps | slice +36.8, +15.3 ps; key builder +44.7, +10.0 ps; top +30.6, +14.4 ps (shift mode at FF +4.1 ps) |
-| Flat timing | met | met: setup +13.3 ps inside the levels, +172.7 ps across, +14.3 ps at the ports at SS; hold +9.8 ps inside and +6.9 ps across at FF | met: setup +13.3 ps inside, +172.7 ps across, +15.1 ps at the ports at SS; hold +12.0 ps inside and +6.9 ps across at FF; in shift mode +1.6 ps at FF on lfv_sideband |
-| Insertion, skew | 595 ps, 100 ps at SS | clk 472.0 to 549.6 ps, skew 77.6 ps (ring_clk 515.9 to 534.3 ps) | clk 472.0 to 549.6 ps, skew 77.6 ps |
-| Starting utilization | slice 46%, key builder 50% | 45.16%, 50.31% | same databases |
-| Outline, channels | 2:1, at most 12 um | 482.76 x 241.38 um (2.0000:1), channels 11.664 and 11.880 um | same |
-| SLVT share, decaps counted | at most 32% per level | slice 4.05%, key builder 0.64%, top 1.09% | slice 4.04%, key builder 0.63%, top 1.09% |
-| Static IR drop | 1% in a partition, 2% at the top | slice 0.43%, key builder 0.37%; top 6.32% VDD, 7.18% VSS in sign-off (one node a partition); 1.38%, 1.91% spread over the pins | as revision A; top 6.32% VDD, 7.17% VSS in sign-off; 1.38%, 1.91% spread |
-| Scan chains | flushed, at most 1,000 flops | 24 top chains and 4 per partition flushed at 100 MHz | 24 top chains and 4 per partition flushed, the key builder's two new flops included |
+| Setup at SS | met | slice +8.7 ps, key builder +15.1 ps, top +11.0 ps | slice +8.9 ps, key builder +15.1 ps, top +11.0 ps |
+| Hold at SS, FF | met | slice +20.0, +9.2 ps; key builder +44.6, +7.8 ps; top +23.8, +16.1 ps | slice +20.1, +10.0 ps; key builder +44.7, +10.0 ps; top +23.8, +16.1 ps |
+| Flat timing | met | met: setup +11.0 ps inside the levels, +165.9 ps across, +10.6 ps at the ports (scan outputs) at SS; hold +9.2 ps inside and +6.9 ps across at FF | met: setup +11.0 ps inside, +165.9 ps across, +10.8 ps at the ports at SS; hold +10.0 ps inside and +6.9 ps across at FF |
+| Insertion, skew | 595 ps, 100 ps at SS | clk 477.0 to 575.6 ps, skew 98.6 ps (ring_clk 524.7 to 531.3 ps) | clk 477.0 to 575.6 ps over 11,751 pins, skew 98.6 ps |
+| Starting utilization | slice 46%, key builder 50% | 46.19%, 50.31% | same databases |
+| Outline, channels | 2:1, at most 12 um | 439.56 x 219.78 um (2.0000:1), channels 11.664 and 11.880 um | same |
+| SLVT share, decaps counted | at most 32% per level | slice 3.17%, key builder 0.64%, top 2.02% | slice 3.14%, key builder 0.63%, top 2.02% |
+| Static IR drop | 1% in a partition, 2% at the top | slice 0.77%, key builder 0.37%; top 3.60% VDD, 3.81% VSS in sign-off (one node a partition); 1.155%, 0.955% spread over the pins | slice 0.77%, key builder 0.37%; top 3.60% VDD, 3.80% VSS in sign-off; 1.153%, 0.950% spread |
+| Scan chains | flushed, at most 1,000 flops | 24 top chains and 4 per partition flushed at 100 MHz, the longest 555 flops | 24 top chains and 4 per partition flushed, the key builder's two new flops included |
 | Four-state reset | no control output unknown | RTL and every netlist | RTL and every netlist |
 
-Every figure comes from runs/signoff_release.rst, made at commit 2d67e2d.
+Every figure comes from runs/signoff_release_1_1.rst, made at commit 364fb72.
 Figures at the top rest on the partitions' views and on the typical-only SRAM
 models, and are estimates; flat timing reads every level's own netlist and
 extraction.
@@ -235,12 +189,13 @@ own checks on both hierarchies (`make check-layout flat-timing clock-skew
 scan-shift reset-x ir-partitions`, and the same with `LEVEL_SUFFIX=_revb`).
 Each stage starts once the stages that it reads are done, up to four at
 once, each logged in build/logs, and the target ends with every stage's exit
-status. It runs outside CI and took 4 hours 22 minutes in the release run
-(runs/signoff_release.rst): the partitions 54 and 81 minutes to GDS with
-their ECO stages, the top 53 minutes on their views, the revision B scripts
-32 minutes for both partitions and 8 for the top, each sign-off run 15 to 20
-minutes for a partition and 68 for the top, and the own checks 30 minutes a
-revision.
+status. It runs outside CI and took 6 hours 54 minutes in the release 1.1 run
+(runs/signoff_release_1_1.rst): the partitions 2 hours 35 minutes (slice) and
+1 hour 47 minutes (key builder) to GDS with their ECO stages, the top 1 hour
+45 minutes on their views, the revision B scripts 49 minutes for both
+partitions and 11 for the top, each sign-off run 23 to 25 minutes for a
+partition and 89 to 90 minutes for the top, and the own checks 34 minutes for
+revision A and 31 for revision B.
 `SIGNOFF_RECORD=--record` renews runs/signoff.csv. Each own check writes its
 miss into signoff/pending under a key without a colon, and clears it when it
 passes. `make handoff` writes the hand-off views of both revisions under
