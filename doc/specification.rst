@@ -882,12 +882,58 @@ get a second pair midway between them, because a channel's 7 um of rows fed
 from one strap dropped 1.11% at the far end. The key zone keeps the 5.4 um
 pitch, since the via stacks of a 2.7 um pitch take M3 and M4 tracks that the
 gathers need.
-The top adds M7 straps at a 10.8 um pitch that join the partitions' M6 to an
-M8 and M9 mesh of strap pairs, also every 10.8 um, which is fed at bump
-points on M9. The bumps are 16 um pads on a 43.2 um grid in a checkerboard,
-over every fourth M9 strap pair from the third on, 10 columns by 5 rows and
-25 bumps a rail on the compact die. Each pad feeds its own rail's strap at
-three points 6 um apart.
+The top adds M7 straps that join the partitions' M6 to an M8 and M9 mesh,
+which is fed at bump points on M9. The bumps are 16 um pads on a 43.2 um grid
+in a checkerboard, 10 columns by 5 rows and 25 bumps a rail on the compact
+die. A pad joins every M9 strap of its own rail that lies wholly under it,
+two at the 7.2 um strap pitch, and feeds each at three points 6 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch of a VDD and VSS pair
+     - Joined by
+   * - M7, vertical
+     - 0.544 um
+     - 2.7 um
+     - V6 to each partition's M6 pins and the top's M6, cut pitch 0.078 um
+   * - M8, horizontal
+     - 2.0 um, 1.0 um apart
+     - 6.0 um
+     - V7 at every M7 crossing
+   * - M9, vertical
+     - 2.0 um, 1.6 um apart
+     - 7.2 um, a sixth of the bump pitch
+     - V8 at every M8 crossing, cut pitch 0.114 um
+
+The mesh is sized for a slice's whole current entering at its centre. That is
+how sign-off draws a partition, and it is a fair design case for the top,
+because a partition's current can gather where its logic is busiest. A slice
+draws 42.2 mW, or 60.2 mA at 0.7 V, into its 19 M6 supply pins of each rail.
+With sign-off's resistances (M6 0.38 and M7 to M9 0.401 ohm a square, 8.2 ohm
+a V6 or V7 cut and 6.3 ohm a V8 cut) the current meets three resistances in
+turn:
+
+- Along the slice's own M6 pins to the nearest M7 strap of its rail. A pin is
+  0.288 um wide, 1.32 ohm/um, and carries 3.2 mA on average and up to 5 mA
+  nearest the bumps. The current runs at most half the M7 pitch each way, so
+  at a 10.8 um pitch the two sides give 3.6 ohm in parallel and 11 to 18 mV,
+  which alone is the top's whole 14 mV. At 2.7 um they give 0.89 ohm and
+  3 to 4.5 mV.
+- Across the M8 and M9 mesh to the bumps. A layer of straps w wide every p
+  has a sheet resistance of 0.401 p / w ohm in its own direction: 2.7 ohm
+  with 1.6 um straps every 10.8 um, and 1.2 ohm (M8) and 1.4 ohm (M9) as
+  built. M8 and M9 carry only power, so they take the deck's widest strap
+  (2.0 um) at its least spacing, 1.0 um on M8. M9 keeps 1.6 um, so that its
+  pitch divides the bump pitch and every pad sits over the same straps.
+- Into the bump. A pad that fed one strap at three points crowded a slice's
+  current into 1.6 um of M9. Joined to both of its straps it halves that.
+
+The M7 straps take 0.544 um of every 1.35 um, since M7 otherwise carries
+only the top's few north-south wires: global routing used 0.71% of the M7
+tracks in release 1.1. M8 and M9 carry no signal.
 
 The static drop limit of 3% per rail is shared between the levels, because the
 drop through the top's grid adds to the drop inside a partition. The top takes

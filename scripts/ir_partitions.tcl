@@ -24,7 +24,7 @@ foreach {layer like} {M8 M7 M9 M7 V8 V7 V9 V7} {
 # run across its whole width, so each is cut into pieces at the pitch of the
 # top's M7 straps, which spreads the current over the pins as the partition's
 # own grid spreads it.
-set piece [expr {round(10.8 * $dbu)}]
+set piece [expr {round(2.7 * $dbu)}]
 foreach cell {lookup_slice key_builder} {
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {

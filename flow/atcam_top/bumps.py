@@ -3,28 +3,38 @@ import sys
 
 # M9 STRAPS
 # As flow/atcam_top/pdn.tcl lays them, centred: VSS at the 4.0 um offset and
-# VDD one width and spacing east of it, in each 10.8 um pitch.
+# VDD one width and spacing east of it, in each 7.2 um pitch.
 STRAP_OFFSET = 4.0
-STRAP_WIDTH = 1.6
+STRAP_WIDTH = 2.0
 STRAP_SPACING = 1.6
-STRAP_PITCH = 10.8
+STRAP_PITCH = 7.2
 
 # BUMPS
 # 16 um pads on a 43.2 um grid, VDD and VSS alternating in a checkerboard,
-# over every fourth strap pair from the third on, so that each pad lies
-# inside the die. Each pad feeds its own net's strap at three points
-# within the pad.
+# over every sixth strap pair from the fourth on, so that each pad lies
+# inside the die. A pad joins every strap of its own net that lies wholly
+# under it, and feeds each at three points within the pad.
 PAD = 16.0
-BUMP_PITCH = 4 * STRAP_PITCH
+BUMP_PITCH = 6 * STRAP_PITCH
+FIRST_PAIR = 3
 FIRST_ROW = 21.6
 POINTS = (-6.0, 0.0, 6.0)
+
+
+def straps_under(centre_x, first_x):
+    straps = []
+    for step in range(-2, 3):
+        x = first_x + step * STRAP_PITCH
+        if centre_x - PAD / 2 <= x - STRAP_WIDTH / 2 and x + STRAP_WIDTH / 2 <= centre_x + PAD / 2:
+            straps.append(x)
+    return straps
 
 
 def bumps(die_width, die_height):
     sources = {"VDD": [], "VSS": []}
     column = 0
     while True:
-        vss_x = STRAP_OFFSET + 2 * STRAP_PITCH + column * BUMP_PITCH
+        vss_x = STRAP_OFFSET + FIRST_PAIR * STRAP_PITCH + column * BUMP_PITCH
         vdd_x = vss_x + STRAP_WIDTH + STRAP_SPACING
         centre_x = (vdd_x + vss_x) / 2
         if centre_x + PAD / 2 > die_width:
@@ -35,9 +45,9 @@ def bumps(die_width, die_height):
             if centre_y + PAD / 2 > die_height:
                 break
             net = "VDD" if (row + column) % 2 == 0 else "VSS"
-            strap_x = vdd_x if net == "VDD" else vss_x
-            for offset in POINTS:
-                sources[net].append((strap_x, centre_y + offset))
+            for strap_x in straps_under(centre_x, vdd_x if net == "VDD" else vss_x):
+                for offset in POINTS:
+                    sources[net].append((strap_x, centre_y + offset))
             row += 1
         column += 1
     return sources

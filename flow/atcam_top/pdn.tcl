@@ -28,18 +28,21 @@ foreach layer {M5 M6} {
 # Rails and M5 and M6 straps serve the top's own rows. M7 straps cross every
 # partition's M6 supply pins and rise to the M8 and M9 mesh, whose M9 straps
 # are the die's supply pins. The cut pitches keep V6 and V8 arrays within the
-# deck's spacing. M8 and M9 stand in pairs every 10.8 um, because most of the
-# drop between the bumps lies in that mesh (specification, Power grid and IR
-# drop).
+# deck's spacing.
+# The sizes carry a slice's whole current entering at its centre within the
+# top's 2.0% (specification, Power grid and IR drop). M7 stands every 2.7 um,
+# because the current first runs along the partition's 0.288 um M6 pins to the
+# nearest M7 strap. M8 and M9 are as wide as the deck allows, and M8 is at its
+# least spacing. M9 keeps a pitch that divides the 43.2 um bump pitch.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $::env(M5_STRAP_WIDTH) -spacing $::env(M5_STRAP_SPACING) \
   -pitch $::env(M5_STRAP_PITCH) -offset $::env(M5_STRAP_OFFSET)
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
