@@ -30,16 +30,20 @@ bench:
 # overlap. A failed build stops only what is built from it. A sign-off run or
 # a check that fails still lets the later checks run, since its outputs are
 # written. The target fails if any stage failed or did not run.
+# The checks read the top's extraction, netlist and power from a run of the
+# command of its own (--only parasitics,power, about ten minutes), so that
+# they need not wait for the top's whole sign-off run, whose drc takes about
+# 90 minutes. Its extraction is the whole run's, dates aside.
 SIGNOFF_CONFIGS := lookup_slice key_builder atcam_top lookup_slice_revb key_builder_revb atcam_top_revb
 SIGNOFF_CHECKS := check-layout flat-timing clock-skew scan-shift reset-x ir-partitions
 SIGNOFF_JOBS ?= 4
-SIGNOFF_STAGES ?= 4
+SIGNOFF_STAGES ?= 5
 LOG_DIR := $(BUILD)/logs
 
 # Flow stages: 8 threads a partition, 4 at the top (FLOW_THREADS,
 # TOP_THREADS). At most SIGNOFF_STAGES stages run at once.
 SIGNOFF_BUILDS := lookup_slice-eco key_builder-eco signoff-top-base signoff-partitions-revb atcam_top-revb
-SIGNOFF_RUNS := $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+SIGNOFF_RUNS := $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) signoff-power-atcam_top signoff-power-atcam_top_revb
 SIGNOFF_STAGE_LIST := $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) signoff-checks signoff-checks-revb
 
 # logged TARGET: the sub-make runs its own goals one by one (-j1), since
@@ -78,11 +82,13 @@ stage-signoff-run-key_builder: stage-key_builder-eco
 stage-signoff-run-atcam_top: stage-signoff-top-base
 stage-signoff-run-lookup_slice_revb stage-signoff-run-key_builder_revb: stage-signoff-partitions-revb
 stage-signoff-run-atcam_top_revb: stage-atcam_top-revb
-stage-signoff-checks: stage-signoff-run-lookup_slice stage-signoff-run-key_builder stage-signoff-run-atcam_top
+stage-signoff-power-atcam_top: stage-signoff-top-base
+stage-signoff-power-atcam_top_revb: stage-atcam_top-revb
+stage-signoff-checks: stage-signoff-run-lookup_slice stage-signoff-run-key_builder stage-signoff-power-atcam_top
 
 # After the base's checks, since both write signoff/pending.
 stage-signoff-checks-revb: stage-signoff-checks stage-signoff-run-lookup_slice_revb \
-	stage-signoff-run-key_builder_revb stage-signoff-run-atcam_top_revb
+	stage-signoff-run-key_builder_revb stage-signoff-power-atcam_top_revb
 
 # The levels alone, in the same order.
 signoff-build-stages: stage-atcam_top-revb
@@ -125,9 +131,19 @@ signoff-run:
 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$*
 
+# The top's extraction and power, for the checks, in a folder of their own
+# beside links to the partitions' whole runs.
+CHECK_SIGNOFF_DIR := $(BUILD)/signoff-checks
+.PHONY: signoff-power-atcam_top signoff-power-atcam_top_revb
+signoff-power-atcam_top signoff-power-atcam_top_revb: signoff-power-%:
+	mkdir -p $(CHECK_SIGNOFF_DIR)
+	for level in lookup_slice key_builder lookup_slice_revb key_builder_revb; do \
+	  ln -sfn ../signoff/$$level $(CHECK_SIGNOFF_DIR)/$$level; done
+	signoff run signoff/$*.toml --only parasitics,power -j $(SIGNOFF_JOBS) --out $(CHECK_SIGNOFF_DIR)/$*
+
 signoff-checks:
 	@status=0; for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	  $(MAKE) --no-print-directory $$check SIGNOFF_DIR=$(CHECK_SIGNOFF_DIR) || status=1; \
 	done; exit $$status
 
 # The same checks on the revision B runs, with their pending keys suffixed.
