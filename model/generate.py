@@ -250,10 +250,11 @@ class Base:
         mask = sum(1 << b for b in care)
         return Entry(skey & mask, mask, random_bits(self.rng, 16), index, 1)
 
-    def vector(self):
+    def vector(self, rng=None):
+        rng = self.rng if rng is None else rng
         data = self.template
         for b in self.variable:
-            data = data & ~(0xFF << 8 * b) | random_bits(self.rng, 8) << 8 * b
+            data = data & ~(0xFF << 8 * b) | random_bits(rng, 8) << 8 * b
         return data
 
     def find_seed(self, t, r):
@@ -1361,7 +1362,67 @@ def entry_reset(base, rng):
     for rule in (rules[1], rules[0]):
         program.load(model, entry_staging(rule), 12, commit_word(KIND_ENTRY, t, 0, row), CTRL_ADVANCE)
         program.end_block()
+    descriptor_reset(program, model, base, rng, lambda state: with_rule(state, rules[1]), row)
     return program
+
+
+def descriptor_reset(program, model, base, rng, other_rule, rule_row):
+    """Descriptor commits of table 0 whose one word meets a clk reset. Block 3
+    loads what the probes reach, and blocks 4 and 5 move descriptor 127 of
+    table 0 from row 1 to row 3 and back. The probes keep table 2 off the row
+    of rule X and rule Y, so that either rule leaves them alike. Their vectors
+    come from the run's own random source, which leaves the base tables'
+    source, and so every later run, as it was."""
+    t = 0
+    first, second = base.index_bits[t]
+    descriptor_b = base.descriptors[t][127] & ~(0xFF << 72) | base.rows(t)[3] << 72
+
+    def with_descriptor(state, word):
+        state = copy.deepcopy(state)
+        state.descriptors[t][127] = word
+        return state
+
+    def to_descriptor(table, index):
+        return table, {base.index_bits[table][0]: index & 1, base.index_bits[table][1]: index >> 1 & 1}
+
+    def probe_key(wanted):
+        for choice in range(12):
+            steered = [to_descriptor(2, (126, 0, 1)[choice % 3]), to_descriptor(1, 126 + choice // 3 % 2),
+                       to_descriptor(3, 126 + choice // 6)]
+            for _ in range(50):
+                profile = pick(rng, PROFILE_IDS)
+                data = solve(base.model, profile, base.vector(rng), [(t, wanted)] + steered)
+                if data is not None and base.model.trace(data, profile)[2][1] != rule_row:
+                    return data, profile, rng.getrandbits(1)
+        raise AssertionError("no key reaches the row")
+
+    probes = []
+    for row in (base.rows(t)[1], base.rows(t)[3]):
+        wanted = merged(rule_requirements(base.entries[t, row, 0]), {first: 1, second: 1})
+        probes += [probe_key(wanted) for _ in range(2)]
+
+    full = [base.model, with_descriptor(base.model, descriptor_b)]
+    profiles, descriptors, rows = reach_of(full, [(d, p) for d, p, _ in probes])
+    assert (2, rule_row) not in rows
+    for pid in sorted(profiles):
+        program.load(model, base.profiles[pid], 8, commit_word(KIND_PROFILE, address=pid))
+    for table, index in sorted(descriptors):
+        program.load(model, base.descriptors[table][index], 4, commit_word(KIND_DESCRIPTOR, table, address=index))
+    for table, row in sorted(rows):
+        for e in range(2):
+            program.load(model, entry_staging(base.entries[table, row, e]), 12, commit_word(KIND_ENTRY, table, e, row))
+    program.end_block()
+
+    chain = [model, with_descriptor(model, descriptor_b)]
+    for lookup in probes:
+        results = program.lookup(chain, *lookup)
+        assert clean_results(results) and results[0] != results[1]
+        assert [other_rule(state).lookup(*lookup) for state in chain] == results
+    program.end_group()
+
+    for word in (descriptor_b, base.descriptors[t][127]):
+        program.load(model, word, 4, commit_word(KIND_DESCRIPTOR, t, address=127), CTRL_ADVANCE)
+        program.end_block()
 
 
 def scan(base, rng):
