@@ -391,3 +391,39 @@ and the renamed registers in equivalence.
        revision B rule is wanted, and lfv_sideband to be 0 except on a
        non-first fragment.
      - The interface rule; the reserved-bit runs of both benches
+   * - R32
+     - The top grid of release 1.2 was sized for one slice's current at its
+       centre, and its derivation totalled only the M6 term. Sign-off draws
+       every partition at once: a model of the grid rose 0.3 to 1.0 mV at a
+       slice's node when the other three slices drew too (12.06 to
+       12.67 mV, 13.18 to 14.65 mV), before the key builder and the top.
+     - moderate
+     - The grid is judged on the whole die with every partition, the key
+       builder and the top's cells drawing, and the specification lists each
+       part of the worst node's drop and the margin (10.9 mV, 3.1 mV under
+       14 mV).
+     - Run: atcam_top_grid; the ir item of the top's sign-off
+   * - R33
+     - VDD and VSS pads share columns, and the plan did not fix where the
+       straps sit under a pad. With the VDD straps at the pad's centre
+       +-3.6 um, the VSS straps fall at 0 and +-7.2 um, and a 2.0 um strap at
+       7.2 um reaches 8.2 um, past the 8.0 um half pad. Such a pad covers one
+       strap of its rail, and the model read 13.64 to 14.65 mV.
+     - moderate
+     - Each pad is centred between a VSS strap and the VDD strap 3.6 um east
+       of it, so each rail has straps at 1.8 and 5.4 um from the centre with
+       0.6 um to spare. bumps.py stops when a pad covers fewer than two
+       straps of its rail; it did with a 12 um pad.
+     - The feed points in signoff/atcam_top.common.toml, written by
+       bumps.py
+   * - R34
+     - The plan did not state the bump array's origin, and in the model the
+       worst slice's drop moved from 9.7 to 12.7 mV with where the pad
+       columns fall against the slices' centre lines.
+     - note
+     - The origin is stated (first column at x = 27.4 um, first row at
+       y = 21.6 um, as in release 1.1) and the drop is quoted for it. The
+       array is not moved to favour the slices' centres, since the sign-off
+       model's single node at a centre is not where the current really
+       enters.
+     - Run: atcam_top_grid

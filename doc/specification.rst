@@ -885,8 +885,14 @@ gathers need.
 The top adds M7 straps that join the partitions' M6 to an M8 and M9 mesh,
 which is fed at bump points on M9. The bumps are 16 um pads on a 43.2 um grid
 in a checkerboard, 10 columns by 5 rows and 25 bumps a rail on the compact
-die. A pad joins every M9 strap of its own rail that lies wholly under it,
-two at the 7.2 um strap pitch, and feeds each at three points 6 um apart.
+die. The first column is centred at x = 27.4 um and the first row at
+y = 21.6 um, as in release 1.1. Each pad is centred between a VSS strap and
+the VDD strap 3.6 um east of it, so each rail has straps 1.8 um and 5.4 um
+from the pad's centre, on opposite sides, and both lie wholly under the pad
+with 0.6 um to spare. A pad joins both straps of its own rail and feeds each
+at three points 6 um apart. flow/atcam_top/bumps.py, which writes the
+sign-off's feed points, stops if a pad covers fewer than two straps of its
+rail.
 
 .. list-table::
    :header-rows: 1
@@ -930,6 +936,28 @@ turn:
   pitch divides the bump pitch and every pad sits over the same straps.
 - Into the bump. A pad that fed one strap at three points crowded a slice's
   current into 1.6 um of M9. Joined to both of its straps it halves that.
+
+Every partition draws at once in sign-off, with the key builder and the
+top's own cells, so the grid is judged on the whole die. Laid on release
+1.1's routed top and analyzed with the sign-off's inputs (run
+atcam_top_grid), it drops at most 10.9 mV on VSS, at u_slice2's node, 3.1 mV
+under the top's 14 mV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - mV
+   * - M6 pins to the M7 straps
+     - 4.3
+   * - V6
+     - 0.2
+   * - M7 and V7
+     - 2.4
+   * - M8 and V8
+     - 0.7
+   * - M9 and the bump
+     - 3.3
 
 The M7 straps take 0.544 um of every 1.35 um, since M7 otherwise carries
 only the top's few north-south wires: global routing used 0.71% of the M7

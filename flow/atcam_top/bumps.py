@@ -45,7 +45,11 @@ def bumps(die_width, die_height):
             if centre_y + PAD / 2 > die_height:
                 break
             net = "VDD" if (row + column) % 2 == 0 else "VSS"
-            for strap_x in straps_under(centre_x, vdd_x if net == "VDD" else vss_x):
+            straps = straps_under(centre_x, vdd_x if net == "VDD" else vss_x)
+            if len(straps) < 2:
+                sys.exit("bumps.py: the %s pad at (%.2f, %.2f) covers %d strap(s) of its net" %
+                         (net, centre_x, centre_y, len(straps)))
+            for strap_x in straps:
                 for offset in POINTS:
                     sources[net].append((strap_x, centre_y + offset))
             row += 1

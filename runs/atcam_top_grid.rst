@@ -1,0 +1,110 @@
+Top grid for the ir item
+========================
+
+Release 1.1's top read 3.60% on VDD and 3.81% on VSS in sign-off's ir item
+(run signoff_release_1_1), against the top's 2.0%. The item draws each
+partition's whole power at one node at its centre. This record traces where
+that drop builds, sizes a grid for it, and gives the result of the rebuilt
+top.
+
+Where the drop builds
+---------------------
+
+The item's own inputs of run signoff_release_1_1 (layer resistances, bump
+points and instance power) were applied to the same routed database, the
+resistor network was written with OpenROAD's write_pg_spice and solved in
+ngspice. The solve gives 26.9 mV at u_slice0's node on VSS, where sign-off
+reads 26.6 mV, and 26.5 mV at u_slice1 on VDD (sign-off 25.2 mV).
+
+The network links a partition's node through 1 mohm to each of its 19 M6
+supply pins of the rail, at the partition's centre x. So the node's own
+attachment drops nothing, and the current first runs along the 0.288 um pins
+to the nearest M7 strap. For u_slice0 that strap is 3.18 um west (4.2 ohm)
+and the next 7.62 um east (10.0 ohm). Each pin carries 2.1 to 4.1 mA, 60.2 mA in all.
+
+The table gives the current-weighted potential at each via layer inside the
+slice's outline, so that the rows add up to the node's drop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - VSS, u_slice0 (mV)
+     - VDD, u_slice1 (mV)
+   * - M6 pins, centre to the M7 straps
+     - 12.90
+     - 10.69
+   * - V6
+     - 0.29
+     - 0.39
+   * - M7
+     - 3.66
+     - 3.18
+   * - V7
+     - 0.12
+     - 0.12
+   * - M8
+     - 3.26
+     - 3.48
+   * - V8
+     - 0.10
+     - 0.12
+   * - M9 to the bump points
+     - 6.58
+     - 8.55
+   * - node
+     - 26.92
+     - 26.53
+
+Along the steepest path from u_slice0's node the M6 pin drops 11.6 mV, M8
+5.7 mV and M9 7.0 mV, the last of it in the 1.6 um strap within 8 um of the
+bump, where 3.4 mA of one feed point runs.
+
+Half the drop is in the partition's pins, and the M7 pitch sets its length,
+so the grid can change it. The rest is in the mesh and at the bump.
+
+Grids tried on the same database
+--------------------------------
+
+Each grid was laid again on release 1.1's routed top by its PDN script
+(pdngen -ripup, then the script) and analyzed by analyze_power_grid with the
+item's inputs. The release grid laid this way reads exactly the sign-off's
+3.81%. Signal wires on M7 were left in place, so these figures are
+estimates for the grid alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Feed
+     - VDD
+     - VSS
+   * - release 1.1: M7 0.544 um every 10.8 um, M8 and M9 1.6 um every 10.8 um
+     - one strap a pad
+     - 3.60%
+     - 3.81%
+   * - M7 0.288 um every 2.7 um, M8 and M9 2.0 um every 7.2 um
+     - one strap a pad
+     - 1.89%
+     - 2.33%
+   * - the same
+     - both straps under the pad
+     - 1.77%
+     - 1.98%
+   * - the same, M8 every 6.0 um
+     - both straps
+     - 1.75%
+     - 1.72%
+   * - M7 0.544 um every 2.7 um, M8 2.0 um every 6.0 um, M9 2.0 um every 7.2 um
+     - both straps
+     - 1.50%
+     - 1.55%
+   * - the same, M9 1.7 um every 5.4 um
+     - both straps
+     - 1.39%
+     - 1.55%
+
+The fifth is built. Its worst node is u_slice2 on VSS (10.9 mV), of which the
+M6 pins take 4.3 mV, M7 2.4 mV, M8 0.7 mV and M9 with the bump 3.3 mV. The
+sixth gains nothing on VSS and would move M9 off the pitch that keeps every
+pad over the same straps.
