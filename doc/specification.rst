@@ -987,41 +987,16 @@ takes 1.0%.
 Standard-cell power comes from the activity of the sustained-workload
 testbench run.
 
-In release 1.0, with every partition's own-run power spread over its supply
-pins, the top grid dropped 1.38% on VDD and 1.91% on VSS (run
-signoff_clean), both worst over the south-east slice (u_slice3). The compact
-die carries the same current on 50 bumps instead of 55, and with release
-1.0's mesh, M8 and M9 pairs every 21.6 um, VSS dropped 2.15% over u_slice3.
-The grids compared on the same database showed that the drop lay in the M8
-and M9 mesh between the bumps, not in the M7 taps over the slices (run
-atcam_top_compact, on release 1.0's power):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Grid
-     - VDD
-     - VSS
-   * - release 1.0's
-     - 1.59%
-     - 2.15%
-   * - M7 at 5.4 um
-     - 1.13%
-     - 1.93%
-   * - M8 and M9 at 10.8 um
-     - 0.97%
-     - 0.82%
-
-So the mesh is doubled, and M7 keeps its tracks for the top's north-south
-wires. On the routed compact top the grid drops 0.96% on VDD and 0.76% on
-VSS, worst at the top's own cells in the SW region, which is an estimate
-until the sign-off's power figures of the compact partitions are spread over
-their pins (make ir-partitions). With the compact partitions' sign-off power
-spread over their pins, the top's grid drops 1.12% on VDD and 0.89% on VSS,
-against 1.38% and 1.91% in release 1.0. Sign-off's ir item, which draws each
-partition's whole power at a single node at its centre, reads 3.60% and
-3.81% there, against 6.32% and 7.18% with release 1.0's mesh (run
-atcam_top_compact).
+Release 1.1's grid had M7 every 10.8 um and M8 and M9 pairs of 1.6 um every
+10.8 um, each pad feeding one strap. With every partition's power spread over
+its pins it dropped 1.16% on VDD and 0.96% on VSS (make ir-partitions), but
+sign-off's ir item, which draws each partition at its centre, read 3.60% and
+3.81%, half of it along the slices' M6 pins (run atcam_top_grid). Built with
+the grid above, on release 1.1's partitions, the item reads 1.48% on VDD and
+1.50% on VSS, worst at u_slice2's node (10.5 mV). M7's signal tracks fell
+from 291,044 to 191,907 in global routing, which used 0.86% of them, with no
+overflow, and detailed routing ended with no violation in five iterations,
+as before.
 
 Decaps
 ~~~~~~

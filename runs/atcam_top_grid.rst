@@ -108,3 +108,44 @@ The fifth is built. Its worst node is u_slice2 on VSS (10.9 mV), of which the
 M6 pins take 4.3 mV, M7 2.4 mV, M8 0.7 mV and M9 with the bump 3.3 mV. The
 sixth gains nothing on VSS and would move M9 off the pitch that keeps every
 pad over the same straps.
+
+The top built with the grid
+---------------------------
+
+The top was built again from its floorplan on release 1.1's partitions and
+views, with this grid, at four threads, and sign-off's ir item was run on
+its database before the ECO stage (``signoff run signoff/atcam_top.toml
+--only ir``):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 600 s
+   figures: ir_drop_pct 1.500, ir_drop_mv 10.503
+   u_slice2,VSS,M1,349.0560,169.3170,0.010503
+   u_slice1,VDD,M1,167.1840,50.8470,0.689666
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - New grid
+   * - ir item, VDD
+     - 3.60%
+     - 1.48%
+   * - ir item, VSS
+     - 3.81%
+     - 1.50%
+   * - M7 tracks in global routing
+     - 291,044
+     - 191,907
+   * - M7 usage, overflow
+     - 0.71%, 0
+     - 0.86%, 0
+   * - Detailed routing violations, iterations 0 to 4
+     - 2,499, 391, 311, 3, 0
+     - 2,643, 416, 363, 15, 0
+
+The grid costs the top's routing nothing that shows, and the four ir
+'tool:' rows leave signoff/pending. The rest of sign-off, drc among it, was
+not run on this build; the release run carries it.
