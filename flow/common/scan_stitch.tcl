@@ -43,6 +43,10 @@ set scan_y [[[lindex [[$block findBTerm {scan_in[0]}] getBPins] 0] getBBox] yMin
 set from_top [expr {$scan_y > ([$die yMin] + [$die yMax]) / 2}]
 set band_dbu [expr {round($band * [$block getDbUnitsPerMicron])}]
 
+proc pin_distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
 proc serpentine_key {inst band_dbu from_top top} {
   lassign [$inst getLocation] x y
   set distance [expr {$from_top ? $top - $y : $y}]
@@ -64,6 +68,19 @@ dict for {domain flops} $domains {
 
   for {set chain 0} {$chain < $count} {incr chain} {
     set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+
+    # CHAIN DIRECTION
+    # A chain ends at whichever of its two ends lies nearer its scan_out pin.
+    # scan_out is timed in the functional mode against 30% of the period,
+    # and a chain that ended at the far side of a slice gave the top's
+    # scan_out path 200 ps of wire inside the slice. scan_in is timed only
+    # in shift mode.
+    set out_box [[lindex [[$block findBTerm "scan_out\[$port\]"] getBPins] 0] getBBox]
+    set out_point [list [$out_box xCenter] [$out_box yCenter]]
+    if {[pin_distance [[lindex $members 0] getLocation] $out_point] < \
+        [pin_distance [[lindex $members end] getLocation] $out_point]} {
+      set members [lreverse $members]
+    }
 
     # CHAIN INPUT
     set scan_in [$block findBTerm "scan_in\[$port\]"]
