@@ -19,7 +19,7 @@ TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) *_ASAP7_75t_SL
 
 top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/atcam_top/config.mk \
-	WORK_HOME=$(BUILD)/flow/atcam_top FLOW_VARIANT=$(TOP_VARIANT) \
+	WORK_HOME=$(BUILD)/flow/atcam_top FLOW_VARIANT=$(TOP_VARIANT) VIEW_DIR=$(VIEW_DIR) \
 	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' FILL_CELLS='$(TOP_FILL)'
 
 # top_tcl SCRIPT ODB SDC: one of the top's scripts in the flow's environment
