@@ -112,9 +112,14 @@ pad over the same straps.
 The top built with the grid
 ---------------------------
 
-The top was built again from its floorplan on release 1.1's partitions and
-views, with this grid, at four threads, and sign-off's ir item was run on
-its database before the ECO stage (``signoff run signoff/atcam_top.toml
+The top was built again from its floorplan with this grid, at four threads,
+in a build folder of its own, and sign-off's ir item was run on its database
+before the ECO stage. The ir item took each partition's power from release
+1.1's partition runs. The flow stages read the partition views under the
+checkout's build folder instead of the build folder's own, which held an
+earlier build of the same partitions with the same outlines and pins (the
+top flow now passes its view folder to every stage), so the top's timing in
+this build is not release 1.1's (``signoff run signoff/atcam_top.toml
 --only ir``):
 
 .. code-block:: text
