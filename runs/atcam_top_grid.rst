@@ -119,8 +119,8 @@ before the ECO stage. The ir item took each partition's power from release
 checkout's build folder instead of the build folder's own, which held an
 earlier build of the same partitions with the same outlines and pins (the
 top flow now passes its view folder to every stage), so the top's timing in
-this build is not release 1.1's (``signoff run signoff/atcam_top.toml
---only ir``):
+this build is not release 1.1's. The ir item (``signoff run
+signoff/atcam_top.toml --only ir``) read:
 
 .. code-block:: text
 
