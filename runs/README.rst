@@ -189,3 +189,13 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - 0 router markers, 0 judged DRC markers
      - die 439.56 x 219.78 um (96,606 um2), 9,982 cells of its own
      - 364fb72
+   * - `lookup_slice_wire <lookup_slice_wire.rst>`_
+     - lookup_slice
+     - wire at the compact outline: release 1.0's placement replayed on the same netlist, six region trials through placement and a trial global route, one of them through the clock tree and global route; none kept
+     - +5.0 placed (release), +4.0 to +54.2 placed (trials), -171.4 before repair at global route (w5)
+     - 0 placed
+     - not run
+     - 0
+     - not run
+     - die 170.208 x 103.680 um
+     - 060158a
