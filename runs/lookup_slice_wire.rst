@@ -263,8 +263,9 @@ Not run
 
 - No trial was routed in detail or taken through the ECO stage, so none has
   a routed setup or an FF hold figure. Placed timing uses ideal clocks.
-- The global route of w5 after the clock tree was stopped in its hold repair,
-  and its final slack was not read.
+- The global route of w5 after the clock tree was stopped in its hold repair
+  after 25 minutes, at -82.1 ps after 370 iterations, and its final slack was
+  not read.
 - The release 1.0 placement is compared by half-perimeter wire only, since
   its global route used release 1.0's routing reserve.
 - The per-source sums come from a one-off script, and the trials' region
