@@ -152,5 +152,29 @@ signoff/atcam_top.toml --only ir``) read:
      - 2,643, 416, 363, 15, 0
 
 The grid costs the top's routing nothing that shows, and the four ir
-'tool:' rows leave signoff/pending. The rest of sign-off, drc among it, was
-not run on this build; the release run carries it.
+'tool:' rows leave signoff/pending.
+
+Sign-off's drc item was also run on this build's GDS before the ECO stage.
+Every rule that it judges passed. The item failed gds/cells, because the
+flow merged the other build's slice GDS while the sign-off configuration
+names this build folder's views. The wider via arrays raise the markers in
+rules that stock blocks also break, which are not judged, from 137,577 to
+561,918, most of them V7.M8.AUX.2 (49,954 to 426,199) and V6.M7.AUX.2
+(16,895 to 64,880). The item took 5,647 s against 5,358 s in release 1.1.
+
+.. code-block:: text
+
+   FAIL  drc          2 of 3 items passed, 5647 s
+           fail gds/cells: 1 cells differ between the GDS and the database: lookup_slice is not drawn as in its library
+           note: the deck ran on 194 of the die's 968 windows; --seed draws others
+           note: 561918 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The top's setup at SS after its ECO stage read -29.1 ps on one endpoint,
+scan_out[17], which u_slice3's chain 1 drives. That chain ended 108 um from
+the slice's scan_out pin, and the slice's own delay to the pin was 489 ps
+from its clock pin. Release 1.1 met the same path by +10.6 ps in flat
+timing with a different placement of the top's repeaters. The partitions'
+chains now end at whichever end lies nearer their pin (14.6 um for this
+chain on release 1.1's placement), which was not yet built through the top.
+Hold read +11.3 ps at FF and +12.0 ps at SS. The rest of sign-off was not
+run on this build; the release run carries it.
