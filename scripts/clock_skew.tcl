@@ -1,6 +1,17 @@
 set session_top [lindex [split [lindex $::env(FLAT_LEVELS) 0] =] 0]
 set pending_suffix [expr {[info exists ::env(PENDING_SUFFIX)] ? $::env(PENDING_SUFFIX) : ""}]
 
+# The limits hold at every corner. SS keeps the keys that it has always
+# written, and FF writes its own, since the two sessions run side by side.
+set corner_suffix [expr {$::env(FLAT_CORNER) eq "SS" ? "" : "-[string tolower $::env(FLAT_CORNER)]"}]
+proc pending_keys {top} {
+  set keys {}
+  foreach check {clock-insertion clock-skew} {
+    lappend keys $top$::pending_suffix-$check$::corner_suffix
+  }
+  return $keys
+}
+
 if {[catch {
 
 source [file join [file dirname [info script]] flat_load.tcl]
@@ -45,10 +56,21 @@ dict for {name pin} $unique {
 # INSERTION AND SKEW
 # Insertion is the late arrival of the rising edge at the pin, from the clock
 # port. Skew is the spread of those arrivals over every sink of one clock.
+# Each group's window is read about its own mean, with the sinks that fall
+# outside the window that the specification allows a partition.
+set window $::env(WINDOW)
 proc summary {values} {
   set sorted [lsort -real $values]
   set mean [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]
-  return [list [llength $sorted] $mean [lindex $sorted 0] [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+  set low [lindex $sorted 0]
+  set high [lindex $sorted end]
+  set outside 0
+  foreach value $sorted {
+    if {abs($value - $mean) > $::window} {
+      incr outside
+    }
+  }
+  return [list [llength $sorted] $mean $low $high [expr {$high - $low}] [expr {$low - $mean}] [expr {$high - $mean}] $outside]
 }
 
 if {![dict exists $sinks clk]} {
@@ -56,9 +78,12 @@ if {![dict exists $sinks clk]} {
 }
 set insertion_limit $::env(INSERTION_LIMIT)
 set skew_limit $::env(SKEW_LIMIT)
+set row "%-9s %-16s %-6s %7d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %8d"
 say "Clock insertion and skew of $top, $mode mode, $corner, clock pin to every flop and SRAM clock pin"
 say "Insertion is the late (derated) arrival of the rising edge."
-say [format "%-9s %-16s %-6s %7s %9s %9s %9s %9s" clock group sinks count "mean ps" "min ps" "max ps" "spread ps"]
+say "Outside counts the sinks more than $window ps from their group's mean."
+say [format "%-9s %-16s %-6s %7s %9s %9s %9s %9s %9s %9s %8s" clock group sinks count "mean ps" "min ps" "max ps" \
+  "spread ps" "min-mean" "max-mean" "outside"]
 set insertion_misses {}
 set skew_misses {}
 foreach clock [lsort [dict keys $sinks]] {
@@ -71,12 +96,13 @@ foreach clock [lsort [dict keys $sinks]] {
         lindex $entry 2
       }]
       if {[llength $values]} {
-        say [format "%-9s %-16s %-6s %7d %9.1f %9.1f %9.1f %9.1f" $clock $group $kind {*}[summary $values]]
+        say [format $row $clock $group $kind {*}[summary $values]]
       }
     }
   }
-  lassign [summary [lmap entry $entries { lindex $entry 2 }]] count mean low high spread
-  say [format "%-9s %-16s %-6s %7d %9.1f %9.1f %9.1f %9.1f" $clock total all $count $mean $low $high $spread]
+  set totals [summary [lmap entry $entries { lindex $entry 2 }]]
+  lassign $totals count mean low high spread
+  say [format $row $clock total all {*}$totals]
 
   set sorted [lsort -real -index 2 $entries]
   say "  earliest [lindex $sorted 0 3] [format %.1f [lindex $sorted 0 2]] ps, latest [lindex $sorted end 3] [format %.1f [lindex $sorted end 2]] ps"
@@ -90,16 +116,12 @@ foreach clock [lsort [dict keys $sinks]] {
 close $report
 
 # LIMITS
-# Insertion and skew are judged at SS and reported at FF.
-if {$corner ne "SS"} {
-  exit 0
-}
 set failed 0
-foreach {key misses limit} [list $top$pending_suffix-clock-insertion $insertion_misses "insertion at most $insertion_limit ps" \
-                                 $top$pending_suffix-clock-skew $skew_misses "skew at most $skew_limit ps"] {
+foreach key [pending_keys $top] misses [list $insertion_misses $skew_misses] \
+        limit [list "insertion at most $insertion_limit ps" "skew at most $skew_limit ps"] {
   if {[llength $misses]} {
     exec python3 $::env(ROOT)/scripts/pending_row.py set $key \
-      "[join $misses {; }] at SS against $limit (own script clock_skew.tcl)"
+      "[join $misses {; }] at $corner against $limit (own script clock_skew.tcl)"
     puts "MISSED $key: [join $misses {; }]"
     set failed 1
   } else {
@@ -109,14 +131,13 @@ foreach {key misses limit} [list $top$pending_suffix-clock-insertion $insertion_
 if {$failed} {
   exit 1
 }
-puts "CLOCK INSERTION AND SKEW MET"
+puts "CLOCK INSERTION AND SKEW MET at $corner"
 
 } message]} {
   puts "Error: $message"
-  if {$::env(FLAT_CORNER) eq "SS"} {
-    foreach key [list $session_top$pending_suffix-clock-insertion $session_top$pending_suffix-clock-skew] {
-      exec python3 $::env(ROOT)/scripts/pending_row.py set $key "not run: [lindex [split $message \n] 0] (own script clock_skew.tcl)"
-    }
+  foreach key [pending_keys $session_top] {
+    exec python3 $::env(ROOT)/scripts/pending_row.py set $key \
+      "not run at $::env(FLAT_CORNER): [lindex [split $message \n] 0] (own script clock_skew.tcl)"
   }
   exit 2
 }

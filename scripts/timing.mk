@@ -11,9 +11,12 @@ FLAT_DIR ?= $(BUILD)/checks/$(FLAT_TOP)$(LEVEL_SUFFIX)
 FLAT_SDC_DIR ?= $(ROOT)/constraints
 STA_EXE ?= sta
 
-# Insertion and skew through the hierarchy at SS (specification, Clock tree)
+# Insertion and skew through the hierarchy at SS and FF, and the window about
+# a partition's mean leaf arrival, which is reported (specification, Clock
+# tree)
 INSERTION_LIMIT_PS := 595
 SKEW_LIMIT_PS := 100
+WINDOW_PS := 20
 
 TIMING_SESSIONS := func-SS func-FF shift-SS shift-FF
 SKEW_SESSIONS := func-SS func-FF
@@ -31,7 +34,7 @@ clock-skew:
 flat_session = mkdir -p $(FLAT_DIR)/$(1)/$(2)_$(3) && \
 	FLAT_CORNER=$(3) FLAT_MODE=$(2) FLAT_OUT=$(FLAT_DIR)/$(1)/$(2)_$(3) FLAT_LEVELS='$(FLAT_LEVELS)' PENDING_SUFFIX=$(LEVEL_SUFFIX) \
 	FLAT_SDC=$(FLAT_SDC_DIR)/$(FLAT_TOP).$(2).sdc \
-	INSERTION_LIMIT=$(INSERTION_LIMIT_PS) SKEW_LIMIT=$(SKEW_LIMIT_PS) \
+	INSERTION_LIMIT=$(INSERTION_LIMIT_PS) SKEW_LIMIT=$(SKEW_LIMIT_PS) WINDOW=$(WINDOW_PS) \
 	$(STA_EXE) -no_init -no_splash -exit $(ROOT)/scripts/$(1).tcl > $(FLAT_DIR)/$(1)/$(2)_$(3)/sta.log 2>&1; \
 	status=$$?; grep -v '^Warning' $(FLAT_DIR)/$(1)/$(2)_$(3)/sta.log; exit $$status
 
