@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # is then the target of every other point: the key builder's pin aims at it
 # less its own mean insertion, and the top's own branches at it. A pad is
 # cell delay and shrinks more from SS to FF than the trunk's wire does, so
-# each point takes the pad count whose larger error over the two corners is
+# each point takes the pads whose larger error over the two corners is
 # least. ring_clk takes the same target, because the ring neighbors' edge is
 # also 500 ps after the pin at SS.
 set leaf_target 480            ;# ps at SS, 20 ps under the east output registers' limit
@@ -148,22 +148,50 @@ proc targets {points pairs arrivals insertion leaf_target} {
   return $found
 }
 
-# The pad count whose larger error over the point's corners is least.
-proc best_count {arrival target step} {
-  set best 0
+# PADS
+# A point's pads mix two buffers. Chained as pads in this tree, a BUFx2 adds
+# about 16.0 ps at SS and 9.6 ps at FF and a BUFx24 21.5 and 14.8 ps. The
+# slices' pins carry trunk wire, whose delay hardly changes between corners,
+# so the other points need pads that keep more of their SS delay at FF.
+# Each point takes the mix that meets its targets at both corners best. The
+# pairs, held at SS alone, take BUFx2 alone. The first steps are taken above
+# what a pad adds, so that no point passes its targets in the first round.
+set ::pad_types {BUFx24_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set ::pair_pad_types {BUFx2_ASAP7_75t_SL}
+set ::first_steps [dict create BUFx24_ASAP7_75t_SL {slow 23.0 fast 16.0} BUFx2_ASAP7_75t_SL {slow 17.5 fast 10.5}]
+
+# The pad counts, one for each type, whose larger error over the point's
+# corners is least. Fewer pads are tried first and win a tie.
+proc best_counts {arrival target steps types} {
+  set best [lrepeat [llength $types] 0]
   set least ""
-  for {set count 0} {$count < 64} {incr count} {
-    set error 0.0
-    dict for {corner time} $target {
-      set off [expr {abs([dict get $arrival $corner] + $count * [dict get $step $corner] - $time)}]
-      set error [expr {max($error, $off)}]
-    }
-    if {$least eq "" || $error < $least} {
-      set least $error
-      set best $count
+  for {set total 0} {$total < 48} {incr total} {
+    for {set first [expr {[llength $types] > 1 ? 0 : $total}]} {$first <= $total} {incr first} {
+      set counts [lrange [list $first [expr {$total - $first}]] 0 [llength $types]-1]
+      set error 0.0
+      dict for {corner time} $target {
+        set added 0.0
+        foreach type $types count $counts {
+          set added [expr {$added + $count * [dict get $steps $type $corner]}]
+        }
+        set error [expr {max($error, abs([dict get $arrival $corner] + $added - $time))}]
+      }
+      if {$least eq "" || $error < $least} {
+        set least $error
+        set best $counts
+      }
     }
   }
   return $best
+}
+
+# Larger error of an arrival over the point's target corners.
+proc target_error {arrival target} {
+  set error 0.0
+  dict for {corner time} $target {
+    set error [expr {max($error, abs([dict get $arrival $corner] - $time))}]
+  }
+  return $error
 }
 
 proc report_points {points sinks arrivals targets title} {
@@ -179,30 +207,116 @@ proc report_points {points sinks arrivals targets title} {
   }
 }
 
-# Pads points in rounds until no point gains from another pad. A pad is
-# first taken as more than a BUFx2 adds, then as the most seen per pad in a
-# round, so that no point passes its targets. Returns the last arrivals
-# and targets.
+# TRIM
+# A whole pad moves a point by 10 to 22 ps. The pad beside each point padded
+# here is then tried in every buffer size, the same size at every such point
+# in one timing update, and each point keeps the size that meets its targets
+# best. A point still more than 2 ps early with no pad of its own gets one
+# on trial, which is removed again where no size beats none. The pairs go
+# first, because the other targets follow them.
+set ::trim_masters [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {string cat BUFx $size _ASAP7_75t_SL}]
+
+proc remove_pad {pad} {
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+}
+
+proc trim {points pairs sinks insertion leaf_target last_pads} {
+  foreach pass {pairs others} {
+    set arrivals [arrivals $points $sinks]
+    set targets [targets $points $pairs $arrivals $insertion $leaf_target]
+    set padded {}
+    set chosen [dict create]
+    foreach inst $points {
+      if {($inst in $pairs) != ($pass eq "pairs")} {
+        continue
+      }
+      if {![dict exists $last_pads $inst]} {
+        set early 0
+        dict for {corner time} [dict get $targets $inst] {
+          if {[dict get $arrivals $inst $corner] < $time - 2.0} {
+            set early 1
+          }
+        }
+        if {!$early} {
+          continue
+        }
+        set input [$inst findITerm A]
+        dict set last_pads $inst [add_clock_buffer $::pad_buffer clock_pad[incr ::pads] \
+          [lrange [pin_location $input] 1 2] [list [pin_location $input]] [$input getNet]]
+        dict set chosen $inst [list "" [target_error [dict get $arrivals $inst] [dict get $targets $inst]]]
+      }
+      lappend padded $inst
+    }
+    if {[llength $padded] == 0} {
+      continue
+    }
+    foreach master $::trim_masters {
+      foreach inst $padded {
+        [dict get $last_pads $inst] swapMaster [[ord::get_db] findMaster $master]
+      }
+      set arrivals [arrivals $points $sinks]
+      set targets [targets $points $pairs $arrivals $insertion $leaf_target]
+      foreach inst $padded {
+        set error [target_error [dict get $arrivals $inst] [dict get $targets $inst]]
+        if {![dict exists $chosen $inst] || $error < [lindex [dict get $chosen $inst] 1]} {
+          dict set chosen $inst [list $master $error]
+        }
+      }
+    }
+    set removed 0
+    dict for {inst choice} $chosen {
+      set pad [dict get $last_pads $inst]
+      if {[lindex $choice 0] eq ""} {
+        remove_pad $pad
+        dict unset last_pads $inst
+        incr removed
+      } else {
+        $pad swapMaster [[ord::get_db] findMaster [lindex $choice 0]]
+      }
+    }
+    puts "Clock tree: [llength $padded] points trimmed, $removed trial pads removed"
+  }
+  legalize
+}
+
+# Pads points in rounds until no point gains from another pad, then trims
+# them. After each round the steps are scaled by the most that any point
+# moved against what its pads were taken to add, so that no point passes
+# its targets. Returns the last arrivals and targets.
 proc balance {points pairs sinks insertion leaf_target title} {
   set arrivals [arrivals $points $sinks]
   set targets [targets $points $pairs $arrivals $insertion $leaf_target]
   report_points $points $sinks $arrivals $targets "$title before padding"
-  set step [dict create slow 24.0 fast 16.0]
+  set steps $::first_steps
+  set last_pads [dict create]
   for {set round 0} {$round < 8} {incr round} {
     set added [dict create]
     foreach inst $points {
-      set count [best_count [dict get $arrivals $inst] [dict get $targets $inst] $step]
-      for {set pad 0} {$pad < $count} {incr pad} {
-        set input [$inst findITerm A]
-        add_clock_buffer $::pad_buffer clock_pad[incr ::pads] [lrange [pin_location $input] 1 2] \
-          [list [pin_location $input]] [$input getNet]
+      set types [expr {$inst in $pairs ? $::pair_pad_types : $::pad_types}]
+      set counts [best_counts [dict get $arrivals $inst] [dict get $targets $inst] $steps $types]
+      foreach type $types count $counts {
+        for {set pad 0} {$pad < $count} {incr pad} {
+          set input [$inst findITerm A]
+          dict set last_pads $inst [add_clock_buffer $type clock_pad[incr ::pads] [lrange [pin_location $input] 1 2] \
+            [list [pin_location $input]] [$input getNet]]
+        }
       }
-      if {$count > 0} {
-        dict set added $inst $count
+      if {[tcl::mathop::+ {*}$counts] > 0} {
+        dict set added $inst [dict create types $types counts $counts]
       }
     }
-    puts [format "Clock tree: %s round %d, %d points padded, %.1f and %.1f ps a pad at SS and FF" \
-      $title $round [dict size $added] [dict get $step slow] [dict get $step fast]]
+    puts [format "Clock tree: %s round %d, %d points padded, BUFx24 %.1f and %.1f ps, BUFx2 %.1f and %.1f ps at SS and FF" \
+      $title $round [dict size $added] {*}[dict values [dict get $steps BUFx24_ASAP7_75t_SL]] \
+      {*}[dict values [dict get $steps BUFx2_ASAP7_75t_SL]]]
     if {[dict size $added] == 0} {
       break
     }
@@ -211,13 +325,24 @@ proc balance {points pairs sinks insertion leaf_target title} {
     set arrivals [arrivals $points $sinks]
     set targets [targets $points $pairs $arrivals $insertion $leaf_target]
     foreach corner {slow fast} {
-      set steps {}
-      dict for {inst count} $added {
-        lappend steps [expr {([dict get $arrivals $inst $corner] - [dict get $previous $inst $corner]) / $count}]
+      set scales {}
+      dict for {inst pads} $added {
+        set taken 0.0
+        foreach type [dict get $pads types] count [dict get $pads counts] {
+          set taken [expr {$taken + $count * [dict get $steps $type $corner]}]
+        }
+        lappend scales [expr {([dict get $arrivals $inst $corner] - [dict get $previous $inst $corner]) / $taken}]
       }
-      dict set step $corner [tcl::mathfunc::max {*}$steps]
+      set scale [tcl::mathfunc::max {*}$scales]
+      foreach type [dict keys $steps] {
+        dict set steps $type $corner [expr {[dict get $steps $type $corner] * $scale}]
+      }
     }
   }
+  report_points $points $sinks $arrivals $targets "$title before trimming"
+  trim $points $pairs $sinks $insertion $leaf_target $last_pads
+  set arrivals [arrivals $points $sinks]
+  set targets [targets $points $pairs $arrivals $insertion $leaf_target]
   return [list $arrivals $targets]
 }
 
@@ -246,7 +371,8 @@ foreach corner {slow fast} {
 }
 puts "Clock tree: [llength $leaves] leaves from [dict get $spread slow] ps of their target at SS,\
   [dict get $spread fast] ps at FF"
-puts "Clock tree: $::pads delay buffers, mean insertion of the slice [dict get $insertion lookup_slice slow] ps\
+set pad_count [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clock_pad*]]
+puts "Clock tree: $pad_count delay buffers, mean insertion of the slice [dict get $insertion lookup_slice slow] ps\
   and of the key builder [dict get $insertion key_builder slow] ps at SS"
 
 # PORT BUDGETS

@@ -4,9 +4,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # The clk trunk is built here from the floorplan. It runs north from the
-# clock pin through the SW region, east along the spine to the midpoint
-# between the slice pairs, and branches there to the two slice-pair clock
-# buffers. The key builder and the top's own branches are tapped where the
+# clock pin through the SW region, east under the key builder and up the
+# channel into the spine, along the spine to the midpoint between the slice
+# pairs, and branches there to the two slice-pair clock buffers. The key builder and the top's own branches are tapped where the
 # trunk passes them, and the post-CTS hook pads every tap to the common leaf
 # target. ring_clk gets a short root of its own in the SW region. The tree
 # builder is left nothing to build. The tree is in SLVT: a BUFx24 adds
@@ -70,11 +70,16 @@ set ring_loads [build_local_trees $ring_net [dict get $ring_sinks gates] \
 set ring_branches [build_branches clock_ring_clk_branch $ring_loads ""]
 
 # TRUNK POINTS
-# North from the clock pin to the middle of the spine, then east in steps of
-# at most 100 um to the last spine row before the rowless section. Longer
+# North from the clock pin to just under the key builder, then east in steps
+# of at most 100 um to the last spine row before the rowless section. Longer
 # steps cost less wire delay than the stages that they save. The
 # midpoint buffer stands in the channel between the pairs, just south of the
 # spine, where rows remain. An east spur runs on to the output registers.
+# The north run stops under the key builder because the partition blocks M1
+# to M6 and the top has no horizontal layer above it below M8. A turn at the
+# spine's height beside it was routed 152 um around its south edge against
+# the 78 um that the tree's wire estimate timed, which put the slices' pins
+# 15 ps later than the balance saw.
 set um $dbu
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {[$pin_box xCenter] / double($um)}]
@@ -86,15 +91,20 @@ set west_pin_x [lindex $pin_xs 0]
 set east_pin_x [lindex $pin_xs end]
 set middle_x [expr {($west_pin_x + $east_pin_x) / 2.0}]
 set middle_y [expr {[floorplan spine_bottom] - 1.5}]
+set turn_y [expr {[[[$builder_pin getInst] getBBox] yMin] / double($um) - 2.0}]
 
 set points [list [list $pin_x 1.0]]
-set steps [expr {int(ceil(($spine_y - 1.0) / $::trunk_step))}]
+set steps [expr {int(ceil(($turn_y - 1.0) / $::trunk_step))}]
 for {set step 1} {$step <= $steps} {incr step} {
-  lappend points [list $pin_x [expr {1.0 + ($spine_y - 1.0) * $step / $steps}]]
+  lappend points [list $pin_x [expr {1.0 + ($turn_y - 1.0) * $step / $steps}]]
 }
 set steps [expr {int(ceil(($west_end - $pin_x) / $::trunk_step))}]
 for {set step 1} {$step <= $steps} {incr step} {
   lappend points [list [expr {$pin_x + ($west_end - $pin_x) * $step / $steps}] $spine_y]
+}
+set channel_x [lindex $points end-[expr {$steps - 1}] 0]
+if {$channel_x < [[[$builder_pin getInst] getBBox] xMax] / double($um)} {
+  utl::error FLW 946 "first spine buffer at x $channel_x um stands over the key builder"
 }
 
 # TRUNK
