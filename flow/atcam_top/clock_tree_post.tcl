@@ -212,8 +212,7 @@ proc report_points {points sinks arrivals targets title} {
 # here is then tried in every buffer size, the same size at every such point
 # in one timing update, and each point keeps the size that meets its targets
 # best. A point still more than 2 ps early with no pad of its own gets one
-# on trial, which is removed again where no size beats none. The pairs go
-# first, because the other targets follow them.
+# on trial, which is removed again where no size beats none.
 set ::trim_masters [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {string cat BUFx $size _ASAP7_75t_SL}]
 
 proc remove_pad {pad} {
@@ -229,120 +228,125 @@ proc remove_pad {pad} {
   odb::dbNet_destroy $output
 }
 
-proc trim {points pairs sinks insertion leaf_target last_pads} {
-  foreach pass {pairs others} {
-    set arrivals [arrivals $points $sinks]
-    set targets [targets $points $pairs $arrivals $insertion $leaf_target]
-    set padded {}
-    set chosen [dict create]
-    foreach inst $points {
-      if {($inst in $pairs) != ($pass eq "pairs")} {
+proc trim {group points pairs sinks insertion leaf_target last_pads} {
+  set arrivals [arrivals $points $sinks]
+  set targets [targets $points $pairs $arrivals $insertion $leaf_target]
+  set padded {}
+  set chosen [dict create]
+  foreach inst $group {
+    if {![dict exists $last_pads $inst]} {
+      set early 0
+      dict for {corner time} [dict get $targets $inst] {
+        if {[dict get $arrivals $inst $corner] < $time - 2.0} {
+          set early 1
+        }
+      }
+      if {!$early} {
         continue
       }
-      if {![dict exists $last_pads $inst]} {
-        set early 0
-        dict for {corner time} [dict get $targets $inst] {
-          if {[dict get $arrivals $inst $corner] < $time - 2.0} {
-            set early 1
-          }
-        }
-        if {!$early} {
-          continue
-        }
-        set input [$inst findITerm A]
-        dict set last_pads $inst [add_clock_buffer $::pad_buffer clock_pad[incr ::pads] \
-          [lrange [pin_location $input] 1 2] [list [pin_location $input]] [$input getNet]]
-        dict set chosen $inst [list "" [target_error [dict get $arrivals $inst] [dict get $targets $inst]]]
-      }
-      lappend padded $inst
+      set input [$inst findITerm A]
+      dict set last_pads $inst [add_clock_buffer $::pad_buffer clock_pad[incr ::pads] \
+        [lrange [pin_location $input] 1 2] [list [pin_location $input]] [$input getNet]]
+      dict set chosen $inst [list "" [target_error [dict get $arrivals $inst] [dict get $targets $inst]]]
     }
-    if {[llength $padded] == 0} {
-      continue
-    }
-    foreach master $::trim_masters {
-      foreach inst $padded {
-        [dict get $last_pads $inst] swapMaster [[ord::get_db] findMaster $master]
-      }
-      set arrivals [arrivals $points $sinks]
-      set targets [targets $points $pairs $arrivals $insertion $leaf_target]
-      foreach inst $padded {
-        set error [target_error [dict get $arrivals $inst] [dict get $targets $inst]]
-        if {![dict exists $chosen $inst] || $error < [lindex [dict get $chosen $inst] 1]} {
-          dict set chosen $inst [list $master $error]
-        }
-      }
-    }
-    set removed 0
-    dict for {inst choice} $chosen {
-      set pad [dict get $last_pads $inst]
-      if {[lindex $choice 0] eq ""} {
-        remove_pad $pad
-        dict unset last_pads $inst
-        incr removed
-      } else {
-        $pad swapMaster [[ord::get_db] findMaster [lindex $choice 0]]
-      }
-    }
-    puts "Clock tree: [llength $padded] points trimmed, $removed trial pads removed"
+    lappend padded $inst
   }
+  if {[llength $padded] == 0} {
+    return
+  }
+
+  foreach master $::trim_masters {
+    foreach inst $padded {
+      [dict get $last_pads $inst] swapMaster [[ord::get_db] findMaster $master]
+    }
+    set arrivals [arrivals $points $sinks]
+    set targets [targets $points $pairs $arrivals $insertion $leaf_target]
+    foreach inst $padded {
+      set error [target_error [dict get $arrivals $inst] [dict get $targets $inst]]
+      if {![dict exists $chosen $inst] || $error < [lindex [dict get $chosen $inst] 1]} {
+        dict set chosen $inst [list $master $error]
+      }
+    }
+  }
+
+  set removed 0
+  dict for {inst choice} $chosen {
+    set pad [dict get $last_pads $inst]
+    if {[lindex $choice 0] eq ""} {
+      remove_pad $pad
+      incr removed
+    } else {
+      $pad swapMaster [[ord::get_db] findMaster [lindex $choice 0]]
+    }
+  }
+  puts "Clock tree: [llength $padded] points trimmed, $removed trial pads removed"
   legalize
 }
 
 # Pads points in rounds until no point gains from another pad, then trims
-# them. After each round the steps are scaled by the most that any point
-# moved against what its pads were taken to add, so that no point passes
-# its targets. Returns the last arrivals and targets.
+# them. The pairs are padded and trimmed first, since the other targets
+# follow them. After each round the steps are scaled by the most that any
+# point moved against what its pads were taken to add, so that no point
+# passes its targets. Returns the last arrivals and targets.
 proc balance {points pairs sinks insertion leaf_target title} {
   set arrivals [arrivals $points $sinks]
   set targets [targets $points $pairs $arrivals $insertion $leaf_target]
   report_points $points $sinks $arrivals $targets "$title before padding"
-  set steps $::first_steps
   set last_pads [dict create]
-  for {set round 0} {$round < 8} {incr round} {
-    set added [dict create]
-    foreach inst $points {
-      set types [expr {$inst in $pairs ? $::pair_pad_types : $::pad_types}]
-      set counts [best_counts [dict get $arrivals $inst] [dict get $targets $inst] $steps $types]
-      foreach type $types count $counts {
-        for {set pad 0} {$pad < $count} {incr pad} {
-          set input [$inst findITerm A]
-          dict set last_pads $inst [add_clock_buffer $type clock_pad[incr ::pads] [lrange [pin_location $input] 1 2] \
-            [list [pin_location $input]] [$input getNet]]
+  set groups [dict create pairs {} others {}]
+  foreach inst $points {
+    dict lappend groups [expr {$inst in $pairs ? "pairs" : "others"}] $inst
+  }
+  dict for {label group} $groups {
+    set steps $::first_steps
+    for {set round 0} {$round < 8} {incr round} {
+      set added [dict create]
+      foreach inst $group {
+        set types [expr {$inst in $pairs ? $::pair_pad_types : $::pad_types}]
+        set counts [best_counts [dict get $arrivals $inst] [dict get $targets $inst] $steps $types]
+        foreach type $types count $counts {
+          for {set pad 0} {$pad < $count} {incr pad} {
+            set input [$inst findITerm A]
+            dict set last_pads $inst [add_clock_buffer $type clock_pad[incr ::pads] [lrange [pin_location $input] 1 2] \
+              [list [pin_location $input]] [$input getNet]]
+          }
+        }
+        if {[tcl::mathop::+ {*}$counts] > 0} {
+          dict set added $inst [dict create types $types counts $counts]
         }
       }
-      if {[tcl::mathop::+ {*}$counts] > 0} {
-        dict set added $inst [dict create types $types counts $counts]
+      puts [format "Clock tree: %s, %s round %d, %d points padded, BUFx24 %.1f and %.1f ps, BUFx2 %.1f and %.1f ps at SS and FF" \
+        $title $label $round [dict size $added] {*}[dict values [dict get $steps BUFx24_ASAP7_75t_SL]] \
+        {*}[dict values [dict get $steps BUFx2_ASAP7_75t_SL]]]
+      if {[dict size $added] == 0} {
+        break
       }
-    }
-    puts [format "Clock tree: %s round %d, %d points padded, BUFx24 %.1f and %.1f ps, BUFx2 %.1f and %.1f ps at SS and FF" \
-      $title $round [dict size $added] {*}[dict values [dict get $steps BUFx24_ASAP7_75t_SL]] \
-      {*}[dict values [dict get $steps BUFx2_ASAP7_75t_SL]]]
-    if {[dict size $added] == 0} {
-      break
-    }
-    legalize
-    set previous $arrivals
-    set arrivals [arrivals $points $sinks]
-    set targets [targets $points $pairs $arrivals $insertion $leaf_target]
-    foreach corner {slow fast} {
-      set scales {}
-      dict for {inst pads} $added {
-        set taken 0.0
-        foreach type [dict get $pads types] count [dict get $pads counts] {
-          set taken [expr {$taken + $count * [dict get $steps $type $corner]}]
+      legalize
+      set previous $arrivals
+      set arrivals [arrivals $points $sinks]
+      set targets [targets $points $pairs $arrivals $insertion $leaf_target]
+      foreach corner {slow fast} {
+        set scales {}
+        dict for {inst pads} $added {
+          set taken 0.0
+          foreach type [dict get $pads types] count [dict get $pads counts] {
+            set taken [expr {$taken + $count * [dict get $steps $type $corner]}]
+          }
+          lappend scales [expr {([dict get $arrivals $inst $corner] - [dict get $previous $inst $corner]) / $taken}]
         }
-        lappend scales [expr {([dict get $arrivals $inst $corner] - [dict get $previous $inst $corner]) / $taken}]
+        set scale [tcl::mathfunc::max {*}$scales]
+        foreach type [dict keys $steps] {
+          dict set steps $type $corner [expr {[dict get $steps $type $corner] * $scale}]
+        }
       }
-      set scale [tcl::mathfunc::max {*}$scales]
-      foreach type [dict keys $steps] {
-        dict set steps $type $corner [expr {[dict get $steps $type $corner] * $scale}]
-      }
+    }
+    if {[llength $group]} {
+      report_points $points $sinks $arrivals $targets "$title, $label before trimming"
+      trim $group $points $pairs $sinks $insertion $leaf_target $last_pads
+      set arrivals [arrivals $points $sinks]
+      set targets [targets $points $pairs $arrivals $insertion $leaf_target]
     }
   }
-  report_points $points $sinks $arrivals $targets "$title before trimming"
-  trim $points $pairs $sinks $insertion $leaf_target $last_pads
-  set arrivals [arrivals $points $sinks]
-  set targets [targets $points $pairs $arrivals $insertion $leaf_target]
   return [list $arrivals $targets]
 }
 

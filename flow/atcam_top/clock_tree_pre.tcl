@@ -119,6 +119,7 @@ foreach point $points {
   lappend trunk $buffer
   set input [[$buffer findITerm Y] getNet]
 }
+set channel_buffer [lindex $trunk end-[expr {$steps - 1}]]
 set middle [add_clock_buffer $::trunk_buffer clock_middle \
   [list [expr {round($middle_x * $um)}] [expr {round($middle_y * $um)}]] {} $input]
 set middle_net [[$middle findITerm Y] getNet]
@@ -151,11 +152,14 @@ foreach x [list $east_start [expr {($east_start + [[$block getDieArea] xMax] / d
 }
 
 # KEY BUILDER
-# Tapped from the trunk buffer nearest its clock pin.
+# Tapped from the first spine buffer in the channel, back along the trunk's
+# run under the key builder, so that its branch carries that 110 um of wire
+# as the slices' path does. Pads alone keep less of their SS delay at FF
+# than wire, and left its pin 5.5 ps early at FF.
 lassign [lrange [pin_location $builder_pin] 1 2] builder_x builder_y
 set builder_buffer [add_clock_buffer $::trunk_buffer clock_key_builder \
   [list $builder_x [expr {$builder_y - 2 * $um}]] [list [pin_location $builder_pin]] ""]
-join_taps [list $builder_buffer] $trunk
+join_taps [list $builder_buffer] [list $channel_buffer]
 
 # OWN BRANCHES
 join_taps $clk_branches [concat $trunk $spur]
