@@ -82,14 +82,13 @@ Clocks
      - 10 ns
      - 524.7 to 531.3 ps
 
-The specification's limits are 595 ps of insertion and 100 ps of skew at SS,
+The specification's limits are 595 ps of insertion and 100 ps of skew,
 counted from the clk pin to every register and SRAM clock pin through the
-hierarchy. The skew of clk is 98.6 ps, which leaves 1.4 ps of the limit
-(Open items). Insertion and skew come from the flat measurement over every
-level's own netlist and extraction (``make clock-skew``, run
-signoff_release_1_1). By the top's clock report, which takes the partitions'
-leaves from their views, insertion at FF is 403.6 ps at most with 124.6 ps of
-skew (run signoff_release_1_1).
+hierarchy, and are judged at SS and at FF. The skew of clk is 98.6 ps at SS
+and 132.0 ps at FF, over the limit there (Open items). Insertion and skew
+come from the flat measurement over every level's own netlist and
+extraction (``make clock-skew``, run signoff_release_1_1, and run
+atcam_top_clock_balance for FF).
 
 The block has its own clock trees from its two pins, and the chip must not
 add a tree inside the outline. Two arrivals matter to the neighbors.
@@ -375,10 +374,13 @@ The top is not signed off in either revision while its IR items stand.
   evidence in run signoff_clean, and the specification, Power grid and IR
   drop).
 - Skew through the hierarchy is 98.6 ps at SS, 1.4 ps inside the 100 ps
-  limit. The latest sink is a slice register whose leaf hangs far from its
-  spreading buffer, and the earliest a key builder register (run
-  signoff_release_1_1, Skew through the hierarchy). At FF, where it is
-  reported only, the flat measurement reads 132.0 ps.
+  limit, and 132.0 ps at FF, over it, in both revisions. The latest sink is
+  a slice register whose leaf hangs far from its spreading buffer, and the
+  earliest a key builder register, whose branch the top padded with pads
+  that lose more delay at FF than the slices' trunk wire. A top rebuilt from
+  its tree with the trunk turned under the key builder and the padding of
+  the specification (Clock tree, Padding) reads 90.7 ps at SS and 94.1 ps
+  at FF, but has not been through sign-off (run atcam_top_clock_balance).
 - Hold at FF is under the 10 ps that the ECO stage aims at in revision A of
   the key builder (+7.8 ps) and of the slice (+9.2 ps). Flat timing reads
   +6.9 ps at FF from the key builder into the top.

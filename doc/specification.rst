@@ -998,11 +998,13 @@ Clock tree
 
 clk enters on the south edge within 10 um of the SW corner, off the engine's
 spine. The top trunk runs north through the SW region on M5 and M6 with double
-width and spacing, then east along the spine to its midpoint in the channel
-between the pairs, and branches there to the four slices' clock pins. The key
-builder and the SW leaf groups are tapped where the trunk passes them and
-padded with delay to the far slices' arrival. Fed back from the midpoint, the
-key builder's branch would be about 570 um long against 120 um direct.
+width and spacing, turns east just under the key builder, enters the spine
+through the channel east of it and runs along the spine to its midpoint in
+the channel between the pairs, and branches there to the four slices' clock
+pins. The key builder and the SW leaf groups are tapped where the trunk
+passes them and padded with delay to the far slices' arrival. Fed back from
+the midpoint, the key builder's branch would be about 570 um long against
+120 um direct.
 
 Insertion delay is at most 595 ps at SS. We budget 300 ps from the pin to any
 partition clock pin and 250 ps from a partition pin to its leaves, 550 ps in
@@ -1086,11 +1088,72 @@ Without that register the skew would be about 66 ps. Spreading buffers that
 gather leaves within 90 um allow such a leg, and a tighter span is the fix
 at the tree that has not been tried.
 
-In the release 1.1 run the key builder's pin came out at 302.8 ps, 13.5 ps
-earlier than the tree's estimate after padding, which moves in 24 ps steps
-at SS. Skew through the hierarchy read 98.6 ps at SS, from the key builder's
-key_data[49] at 477.0 ps to the slice's key7[130] at 575.6 ps, 1.4 ps inside
-the limit (run signoff_release_1_1).
+Padding
+~~~~~~~
+
+Every balance point is padded ahead of its input, in rounds, and then
+trimmed. The pads are SLVT buffers of two sizes. Chained in this tree, a
+BUFx2 adds about 16.0 ps at SS and 9.6 ps at FF, and a BUFx24 21.5 ps and
+14.8 ps. The slices' pins carry about 60 ps of trunk wire, whose delay does
+not change with the corner, so they keep about 70% of their SS arrival at
+FF, where a chain of BUFx2 keeps 60%. Each point other than the pairs takes
+the number of each size whose larger error over SS and FF is least. The
+pairs are held at SS alone and take BUFx2. They are padded and trimmed
+first, because every other target follows them.
+
+- A round scales both sizes' steps by the most that any point moved against
+  what its pads were taken to add, so that no point passes its targets.
+- After the rounds, the pad next to each point is tried in each of twelve
+  SLVT buffer sizes from BUFx2 to BUFx24, which moves the point by 1 to 8 ps,
+  and the point keeps the size that meets its targets best.
+- A point still more than 2 ps early with no pad of its own gets one on
+  trial, which is removed where no size beats none.
+
+The trunk turns under the key builder because the partition blocks M1 to
+M6 and the top's next horizontal layer, M8, carries power. Turned at the
+spine's height in the west strip, as in release 1.1, the trunk's net into
+the spine mouth was routed 151.8 um around the key builder's south edge
+against the 78.5 um that the tree's wire estimate timed. That put the
+slices' pins 15 ps later than the balance saw, at both corners, and the key
+builder's pin read 6.7 ps early of its target at SS and 33.9 ps at FF once
+extracted (run atcam_top_clock_balance).
+
+The key builder is tapped from the first spine buffer, in the channel, so
+that its branch runs back under the key builder beside the trunk and
+carries about 110 um of the trunk's wire as the slices' path does. Tapped
+from the buffer before the turn, its delay was all pads, and its pin was
+5.5 ps early at FF while 8.5 ps late at SS.
+
+Built on the release 1.1 placement and views, the extracted top reads as
+follows (clock report, run atcam_top_clock_balance).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - key builder pin against its target
+     - +10.7 ps (313.5 against 302.8 ps)
+     - +3.1 ps (218.9 against 215.8 ps)
+   * - skew through the hierarchy, limit 100 ps
+     - 85.6 ps
+     - 89.4 ps
+   * - latest leaf, limit 595 ps
+     - 537.1 ps
+     - 400.9 ps
+   * - east output registers, budget 500 ps at SS
+     - 462.6 to 475.0 ps
+     - 316.9 to 325.8 ps
+
+The flat measurement (``make clock-skew``), which takes the late derated
+arrival at every sink, reads 90.7 ps of skew at SS and 94.1 ps at FF. The
+slices' own window is most of it. Their latest register lies 64 ps after
+their mean, and the key builder's earliest 29 ps (SS) to 32 ps (FF) before
+its own. The key builder's pin stands 0.7 ps beyond the 10 ps that the
+padding aims at, at SS, because its branch extracts 7.9 ps later against
+the slices' pins than the placement estimate times it. The balance does not
+correct for that offset yet.
 
 Port timing
 -----------

@@ -189,3 +189,13 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - 0 router markers, 0 judged DRC markers
      - die 439.56 x 219.78 um (96,606 um2), 9,982 cells of its own
      - 364fb72
+   * - `atcam_top_clock_balance <atcam_top_clock_balance.rst>`_
+     - atcam_top
+     - clock tree to GDS with the ECO stage on release 1.1's placement and views, twice (trunk turned under the key builder, two pad sizes and trim; then the key builder tapped in the channel), each extracted by sign-off and timed flat for skew
+     - 0 (worst +12.8, estimate)
+     - 0
+     - +32.2 at SS, +10.6 at FF (estimate)
+     - 0
+     - 0 router markers
+     - die 439.56 x 219.78 um, 10,158 cells of its own
+     - 5ec4e40

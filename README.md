@@ -43,7 +43,7 @@ either revision while its ir rows stand in signoff/pending. The command draws
 each partition's whole power at a single node at the instance's centre and
 reads 3.60% on VDD and 3.81% on VSS (6.32% and 7.18% in release 1.0). The
 project's own IR check, with the same power spread over the pins, stands in
-for it and reads 1.155% on VDD and 0.955% on VSS against the top's 2.0%. Every own check passes on both hierarchies.
+for it and reads 1.155% on VDD and 0.955% on VSS against the top's 2.0%. Every own check passes on both hierarchies but skew at FF, which the skew check now judges as well as SS.
 
 What release 1.1 changed, from the two release runs:
 
@@ -99,16 +99,20 @@ Closed:
 Open:
 - The top's ir item, in both revisions, on its 'tool:' rows (above).
 - Skew through the hierarchy reads 98.6 ps at SS, inside the 100 ps limit
-  by 1.4 ps. The latest sink is the slice register key7[130] at
-  575.6 ps, the only sink of a leaf 83 um from its spreading buffer, whose
-  routed leg is far slower than the tree's M5 estimate, so the slice's own
-  registers spread 85.7 ps against the specification's 40 ps window. The
-  earliest is a key builder register at 477.0 ps: the top pads the key
-  builder's branch in 24 ps steps at SS, and its routed pin arrival
-  (302.8 ps) came out 13.5 ps earlier than the tree's estimate. A tighter
-  gathering span for the slice's spreading buffers, the fix at the tree, has
-  not been tried. At FF, where skew is reported only, the top's clock report
-  reads 124.6 ps.
+  by 1.4 ps, and 132.0 ps at FF, over it, in both revisions (signoff/pending).
+  The latest sink is the slice register key7[130], the only sink of a leaf
+  83 um from its spreading buffer, so the slice's own registers spread
+  85.7 ps against the specification's 40 ps window. The earliest is a key
+  builder register: release 1.1's top padded the key builder's branch with
+  BUFx2 alone, which keeps less of its SS delay at FF than the slices' trunk
+  wire, and its trunk's turn beside the key builder was routed twice as long
+  as the balance timed it. Rebuilt from the tree on the release placement
+  with the trunk turned under the key builder, both pad sizes and the key
+  builder tapped in the channel, the top reads 90.7 ps at SS and 94.1 ps at
+  FF, with the key builder's pin 10.7 ps late of its target at SS and 3.1 ps
+  at FF (run atcam_top_clock_balance). That top has not been through
+  `make signoff`, and revision B was not rebuilt. A tighter gathering span
+  for the slice's spreading buffers has not been tried.
 - Thin margins, all met in the release run: slice setup +8.7 ps at SS and
   hold +9.2 ps at FF, key builder hold +7.8 ps at FF (its pass reached
   +10.3 ps on its own extraction), and flat hold at FF +9.2 ps inside the levels and +6.9 ps from the key builder into the top.
@@ -133,7 +137,7 @@ Open:
 | Setup at SS | met | slice +8.7 ps, key builder +15.1 ps, top +11.0 ps | slice +8.9 ps, key builder +15.1 ps, top +11.0 ps |
 | Hold at SS, FF | met | slice +20.0, +9.2 ps; key builder +44.6, +7.8 ps; top +23.8, +16.1 ps | slice +20.1, +10.0 ps; key builder +44.7, +10.0 ps; top +23.8, +16.1 ps |
 | Flat timing | met | met: setup +11.0 ps inside the levels, +165.9 ps across, +10.6 ps at the ports (scan outputs) at SS; hold +9.2 ps inside and +6.9 ps across at FF | met: setup +11.0 ps inside, +165.9 ps across, +10.8 ps at the ports at SS; hold +10.0 ps inside and +6.9 ps across at FF |
-| Insertion, skew | 595 ps, 100 ps at SS | clk 477.0 to 575.6 ps, skew 98.6 ps (ring_clk 524.7 to 531.3 ps) | clk 477.0 to 575.6 ps over 11,751 pins, skew 98.6 ps |
+| Insertion, skew | 595 ps, 100 ps at SS and FF | clk 477.0 to 575.6 ps, skew 98.6 ps at SS, 132.0 ps at FF (ring_clk 524.7 to 531.3 ps) | clk 477.0 to 575.6 ps over 11,751 pins, skew 98.6 ps at SS, 132.0 ps at FF |
 | Starting utilization | slice 46%, key builder 50% | 46.19%, 50.31% | same databases |
 | Outline, channels | 2:1, at most 12 um | 439.56 x 219.78 um (2.0000:1), channels 11.664 and 11.880 um | same |
 | SLVT share, decaps counted | at most 32% per level | slice 3.17%, key builder 0.64%, top 2.02% | slice 3.14%, key builder 0.63%, top 2.02% |
