@@ -199,3 +199,23 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - not run
      - die 170.208 x 103.680 um
      - 060158a
+   * - `atcam_top_clock_balance <atcam_top_clock_balance.rst>`_
+     - atcam_top
+     - clock tree to GDS with the ECO stage on release 1.1's placement and views, twice (trunk turned under the key builder, two pad sizes and trim; then the key builder tapped in the channel), each extracted by sign-off and timed flat for skew
+     - 0 (worst +12.8, estimate)
+     - 0
+     - +32.2 at SS, +10.6 at FF (estimate)
+     - 0
+     - 0 router markers
+     - die 439.56 x 219.78 um, 10,158 cells of its own
+     - 5ec4e40
+   * - `atcam_top_grid <atcam_top_grid.rst>`_
+     - atcam_top
+     - top grid for the ir item: release 1.1's drop traced layer by layer, six grids laid on its routed database, the chosen grid built from the floorplan to GDS with the ECO stage; sign-off's ir and drc items
+     - -29.1 (scan_out[17], estimate)
+     - -29.1
+     - +12.0 at SS, +11.3 at FF (estimate)
+     - 0
+     - 0 router markers, 0 judged DRC markers (gds/cells failed on the other build's slice GDS)
+     - die 439.56 x 219.78 um; ir 1.48% VDD, 1.50% VSS in sign-off
+     - 24052f2
