@@ -128,8 +128,12 @@ signoff-run:
 	exit $$status
 
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+# The top's runs take eight tools at once: their drc runs its windows side by
+# side, 90 minutes at four, and ends make signoff.
+SIGNOFF_TOP_JOBS ?= 8
 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j $(if $(filter atcam_top%,$*),$(SIGNOFF_TOP_JOBS),$(SIGNOFF_JOBS)) \
+	  $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$*
 
 # The top's extraction and power, for the checks, in a folder of their own
 # beside links to the partitions' whole runs.
