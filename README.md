@@ -16,36 +16,60 @@ region, the four slices around the horizontal spine, M2 to M7 shown.*
 
 ## Status
 
-Release 1.1 is commit 364fb72, the compact outline. It keeps release 1.0's
-RTL, function, latency, partitions' areas and pin edges, and brings the die
-to 439.560 x 219.780 um (96,606 um2, within the 100,000 um2 limit) with slices
-of 170.208 x 103.680 um (specification, Compact outline). From a clean
-checkout of it, with an empty build folder, one `make signoff` rebuilt every
-level of both revisions to GDS and ran sign-off and the own checks in
-6 hours 54 minutes without a restart (runs/signoff_release_1_1.rst, with the time of
-every stage). Release 1.0, at 482.760 x 241.380 um, is commit 2d67e2d and
-stays buildable from that commit (runs/signoff_release.rst). RTL is frozen at
-1a2ecc4 (specification, RTL freeze), and the two late changes are made as
-revision B by scripts on the routed revision A databases (specification, Late
-changes (revision B)).
+Release 1.1 is commit 364fb72, the compact outline, and is the last release
+run: both revisions' partitions SIGNOFF PASS, and the top SIGNOFF OPEN on its
+ir 'tool:' rows alone (runs/signoff_release_1_1.rst, 6 hours 54 minutes for
+`make signoff`). Release 1.0, at 482.760 x 241.380 um, is commit 2d67e2d
+(runs/signoff_release.rst). RTL is frozen at 1a2ecc4 (specification, RTL
+freeze), and the two late changes are made as revision B by scripts on the
+routed revision A databases (specification, Late changes (revision B)).
 
-| Configuration | Release 1.1 sign-off verdict |
-|---|---|
-| lookup_slice | SIGNOFF PASS, 28 checks |
-| key_builder | SIGNOFF PASS, 28 checks |
-| atcam_top | SIGNOFF OPEN: 28 checks pass, ir open on its 'tool:' rows |
-| lookup_slice_revb | SIGNOFF PASS, 29 checks |
-| key_builder_revb | SIGNOFF PASS, 29 checks |
-| atcam_top_revb | SIGNOFF OPEN: 29 checks pass, ir open on its 'tool:' rows |
+This commit prepares release 1.2, which changes no function, RTL, latency,
+partition area or pin edge. Its own `make signoff` from a clean checkout has
+not been run yet. Each change was built and measured on its own, on release
+1.1's databases, as the runs below name:
 
-The partitions of both revisions are signed off. The top is not signed off in
-either revision while its ir rows stand in signoff/pending. The command draws
-each partition's whole power at a single node at the instance's centre and
-reads 3.60% on VDD and 3.81% on VSS (6.32% and 7.18% in release 1.0). The
-project's own IR check, with the same power spread over the pins, stands in
-for it and reads 1.155% on VDD and 0.955% on VSS against the top's 2.0%. Every own check passes on both hierarchies but skew at FF, which the skew check now judges as well as SS.
+| Figure | Release 1.1 (364fb72) | This commit, trial builds |
+|---|---|---|
+| Top ir item in sign-off (limit 2.0%) | 3.60% VDD, 3.81% VSS, 'tool:' rows | 1.48% VDD, 1.50% VSS, rows gone (atcam_top_grid) |
+| Top IR drop, power spread over the pins | 1.155% VDD, 0.955% VSS | 0.447% VDD, 0.543% VSS (atcam_top_grid) |
+| Skew through the hierarchy, SS and FF (limit 100 ps) | 98.6 ps, 132.0 ps | 90.7 ps, 94.1 ps on release 1.1's partitions (atcam_top_clock_balance) |
+| Key builder pin against its target, SS and FF | -6.7 ps, -33.9 ps | +10.7 ps, +3.1 ps (atcam_top_clock_balance) |
+| Slice register window about its mean at SS, FF (flow's clock report) | -21.2 to +64.2 ps, -21.0 to +64.2 ps | -16.6 to +23.0 ps, -17.4 to +24.0 ps (lookup_slice_clock_tree) |
+| Key builder register window about its mean at SS, FF | -28.9 to +27.5 ps, -32.1 to +30.0 ps | -16.8 to +17.6 ps, -19.8 to +16.9 ps (lookup_slice_clock_tree) |
+| Latest sink, east output registers (limits 595, 500 ps) | 575.6 ps, 488.2 ps | 571.1 ps, 475.0 ps (atcam_top_clock_balance) |
+| Slice setup at SS, hold at SS and FF | +8.7, +20.0, +9.2 ps | +13.3, +27.4 (flow), +9.8 ps; SIGNOFF PASS, 29 checks (lookup_slice_clock_tree) |
+| Slice wire | 281,178 um | 281,000 um, unchanged (lookup_slice_clock_tree) |
+| Power on the workload | 177.98 mW | not run |
+| `make signoff` | 6 h 54 min | not run; release 1.1's stage times in the new stage order give about 5 h 30 min |
 
-What release 1.1 changed, from the two release runs:
+What changed for release 1.2:
+- **Top grid** (specification, Power grid and IR drop; run atcam_top_grid).
+  Half of release 1.1's drop in the ir item lay along the slices' 0.288 um
+  M6 pins to the nearest M7 strap, the rest in the M8 and M9 mesh and at the
+  bump. M7 now stands every 2.7 um (global routing used 0.86% of its
+  tracks), M8 and M9 straps are 2.0 um wide, and each bump joins both
+  straps of its rail under the pad. Sign-off's drc rules pass on it.
+- **Partition clock trees** (specification, Clock tree; run
+  lookup_slice_clock_tree). Leaves gather about two centres within 30 um of
+  their spreading buffer, and leaves are balanced on a global route.
+- **Top clock balance** (run atcam_top_clock_balance). The trunk turns under
+  the key builder, which is tapped in the channel, and each balance point
+  mixes two pad sizes for SS and FF and trims its last pad.
+- **Skew check** at FF as well as SS, with each level's window about its
+  mean, seen to fail on release 1.1's outputs (132.0 ps at FF).
+- **Scan chains** end at whichever end lies nearer their scan_out pin,
+  because the trial top missed -29.1 ps on a slice chain that ended 108 um
+  from its pin.
+- **Run time.** The own checks read the top's extraction from a run of their
+  own instead of waiting for its whole sign-off run, the top's sign-off runs
+  take eight tools for their drc windows, and five stages run at once.
+- **Slice wire** (run lookup_slice_wire): the extra 62 mm lies on the key word
+  broadcast and the bus pins, because the gather regions pull key word flops
+  away from the pins. Six region trials all read more wire at global route,
+  so the slice's floorplan is unchanged.
+
+What release 1.1 changed against release 1.0, from the two release runs:
 
 | Figure | Release 1.0 (2d67e2d) | Release 1.1 (364fb72) |
 |---|---|---|
@@ -97,25 +121,30 @@ Closed:
   balancing, chain plan and reports.
 
 Open:
-- The top's ir item, in both revisions, on its 'tool:' rows (above).
-- Skew through the hierarchy reads 98.6 ps at SS, inside the 100 ps limit
-  by 1.4 ps, and 132.0 ps at FF, over it, in both revisions (signoff/pending).
-  The latest sink is the slice register key7[130], the only sink of a leaf
-  83 um from its spreading buffer, so the slice's own registers spread
-  85.7 ps against the specification's 40 ps window. The earliest is a key
-  builder register: release 1.1's top padded the key builder's branch with
-  BUFx2 alone, which keeps less of its SS delay at FF than the slices' trunk
-  wire, and its trunk's turn beside the key builder was routed twice as long
-  as the balance timed it. Rebuilt from the tree on the release placement
-  with the trunk turned under the key builder, both pad sizes and the key
-  builder tapped in the channel, the top reads 90.7 ps at SS and 94.1 ps at
-  FF, with the key builder's pin 10.7 ps late of its target at SS and 3.1 ps
-  at FF (run atcam_top_clock_balance). That top has not been through
-  `make signoff`, and revision B was not rebuilt. A tighter gathering span
-  for the slice's spreading buffers has not been tried.
-- Thin margins, all met in the release run: slice setup +8.7 ps at SS and
-  hold +9.2 ps at FF, key builder hold +7.8 ps at FF (its pass reached
-  +10.3 ps on its own extraction), and flat hold at FF +9.2 ps inside the levels and +6.9 ps from the key builder into the top.
+- Release 1.2's own `make signoff` from a clean checkout, which is the only
+  run that can sign the changes above off together. Until then the verdicts
+  and the targets table below are release 1.1's.
+- Skew through the hierarchy was measured with the new top tree only on
+  release 1.1's partitions (90.7 ps at SS, 94.1 ps at FF), and with the new
+  partition trees only inside each partition. The specification's own
+  budget of 80 ps at SS is not reached, and revision B's FF figure stands at
+  release 1.1's 132.0 ps in signoff/pending, since its top was not rebuilt.
+- The slice's registers lie -16.6 to +23.0 ps about their mean at SS, 3 ps
+  outside the specification's 20 ps, and the key builder's pin landed
+  +10.7 ps of its target at SS against the 10 ps aim
+  (runs lookup_slice_clock_tree, atcam_top_clock_balance).
+- Thin margins. In release 1.1: slice setup +8.7 ps at SS and hold +9.2 ps
+  at FF, key builder hold +7.8 ps at FF, flat hold at FF +9.2 ps inside the
+  levels and +6.9 ps from the key builder into the top. With the new trees
+  the slice reads +13.3 ps setup and +9.8 ps FF hold in sign-off, and the
+  key builder +9.3 ps setup at SS in the flow's own timing (+15.1 ps in
+  release 1.1), thinner, with its FF hold +13.5 ps. The flat hold across
+  the new levels is not measured.
+- The slice's extra 62 mm of wire since release 1.0 is traced but not
+  recovered (run lookup_slice_wire).
+- The trial top with the new grid missed setup by 29.1 ps at scan_out[17],
+  on a slice chain that ended 108 um from its pin. The chains' new direction
+  answers it, but no top has been built on partitions stitched that way.
 - The DRC deck runs on a sample of each level's windows (194 of 968 at the
   top), and markers in rules that stock blocks also break are not judged.
 - Cell counts stay above the plan's estimates, as derived in the
