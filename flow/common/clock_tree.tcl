@@ -14,6 +14,10 @@ set ::spread_limit 8             ;# leaves on one spreading buffer
 set ::spread_span [expr {90 * $dbu}]
 set ::branch_limit 6             ;# gates or stand-ins on one branch buffer
 set ::branch_span [expr {50 * $dbu}]
+# Farthest a leaf may stand from its spreading buffer (CLOCK_SPREAD_REACH,
+# um). A level that sets it gathers leaves and spreading buffers about two
+# centres (gather_pins) rather than at the median.
+set ::spread_reach [expr {[env_var_exists_and_non_empty CLOCK_SPREAD_REACH] ? int($::env(CLOCK_SPREAD_REACH) * $dbu) : 0}]
 
 set ::clock_leaves 0
 set ::clock_spreads 0
@@ -40,6 +44,61 @@ proc split_pins {pins limit span} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
                  [split_pins [lrange $sorted $half end] $limit $span]]
+}
+
+# Splits pins in two about two centres, seeded at the extreme pins of the
+# longer side, each pin going to the nearer centre, until every part holds at
+# most limit pins within span on both sides and none farther than reach from
+# its centre. A median split can hand a lone far pin to a group across the
+# die, which then drives a long leg that the tree's wire estimate times short.
+proc gather_pins {pins limit span reach} {
+  if {[llength $pins] == 1} {
+    return [list $pins]
+  }
+  set xs [lsort -integer [lmap pin $pins {lindex $pin 1}]]
+  set ys [lsort -integer [lmap pin $pins {lindex $pin 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $pins] <= $limit && $width <= $span && $height <= $span && [farthest $pins] <= $reach} {
+    return [list $pins]
+  }
+
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
+  set centres [list [lrange [lindex $sorted 0] 1 2] [lrange [lindex $sorted end] 1 2]]
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set parts [list {} {}]
+    foreach pin $pins {
+      set distances [lmap point $centres {distance [lrange $pin 1 2] $point}]
+      set side [expr {[lindex $distances 1] < [lindex $distances 0] ? 1 : 0}]
+      lset parts $side [concat [lindex $parts $side] [list $pin]]
+    }
+    if {[llength [lindex $parts 0]] == 0 || [llength [lindex $parts 1]] == 0} {
+      break
+    }
+    set previous $centres
+    set centres [lmap part $parts {centre $part}]
+    if {$centres eq $previous} {
+      break
+    }
+  }
+
+  # Pins on one spot cannot be told apart by distance, so they are halved.
+  if {[llength [lindex $parts 0]] == 0 || [llength [lindex $parts 1]] == 0} {
+    set half [expr {[llength $sorted] / 2}]
+    set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  }
+  return [concat [gather_pins [lindex $parts 0] $limit $span $reach] \
+                 [gather_pins [lindex $parts 1] $limit $span $reach]]
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# Largest distance of a pin from the centre of pins.
+proc farthest {pins} {
+  set middle [centre $pins]
+  return [tcl::mathfunc::max {*}[lmap pin $pins {distance [lrange $pin 1 2] $middle}]]
 }
 
 proc centre {pins} {
@@ -131,16 +190,26 @@ proc register_groups {pins} {
 
 # LOCAL TREES
 # Leaves for a set of pins, and spreading buffers that gather up to eight
-# leaves within 90 um. Returns the spreading buffers, whose inputs are left
+# leaves within 90 um, and within the reach where the level sets one. Returns the spreading buffers, whose inputs are left
 # for the caller to connect.
 proc build_spreads {pins} {
+  if {$::spread_reach > 0} {
+    set leaf_clusters [gather_pins $pins $::leaf_limit $::leaf_span $::leaf_span]
+  } else {
+    set leaf_clusters [split_pins $pins $::leaf_limit $::leaf_span]
+  }
   set leaf_inputs {}
-  foreach cluster [split_pins $pins $::leaf_limit $::leaf_span] {
+  foreach cluster $leaf_clusters {
     set leaf [add_clock_buffer $::leaf_buffer clock_leaf[incr ::clock_leaves] [centre $cluster] $cluster ""]
     lappend leaf_inputs [pin_location [$leaf findITerm A]]
   }
+  if {$::spread_reach > 0} {
+    set spread_clusters [gather_pins $leaf_inputs $::spread_limit $::spread_span $::spread_reach]
+  } else {
+    set spread_clusters [split_pins $leaf_inputs $::spread_limit $::spread_span]
+  }
   set spreads {}
-  foreach cluster [split_pins $leaf_inputs $::spread_limit $::spread_span] {
+  foreach cluster $spread_clusters {
     lappend spreads [add_clock_buffer $::spread_buffer clock_spread[incr ::clock_spreads] \
       [centre $cluster] $cluster ""]
   }

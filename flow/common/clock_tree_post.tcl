@@ -2,25 +2,46 @@ set block [ord::get_db_block]
 
 # LEAF BALANCE
 # Every leaf earlier than the target gets delay buffers ahead of it, in
-# rounds, each adding no more than the shortfall, so that no padded leaf
-# passes the latest one. The target lies the allowed window below the latest
-# leaf at SS before any padding. Bucket SRAM leaves aim earlier by sram_lead,
-# which pays part of the SRAMs' 50 ps input hold at FF and costs the row
-# address at edge 8 as much setup. The descriptor SRAMs get no lead, because
-# their address from the gather has no setup slack to give.
-set window 10                  ;# ps
+# rounds, each adding the shortfall rounded to whole buffers, so that every
+# leaf ends within half a buffer of the target. The target lies the allowed
+# window below the latest leaf at SS before any padding. Bucket SRAM leaves
+# aim earlier by sram_lead, which pays part of the SRAMs' 50 ps input hold at
+# FF and costs the row address at edge 8 as much setup. The descriptor SRAMs
+# get no lead, because their address from the gather has no setup slack to
+# give.
+set window 8                   ;# ps
 set sram_lead 12               ;# ps
 set pad_step 16                ;# ps, one BUFx2 into a leaf at SS, rounded up
+
+# The tree is timed on a global route, because the placement estimate timed
+# the root legs of release 1.1 up to 17 ps short of their routed wire and the
+# global route within 10 ps. Each round routes only the nets that it
+# changed, because a new route of the whole level moved the leaves by a few
+# ps each time and the rounds did not settle. The routing stage routes the
+# level again from the start.
+if {[info exists ::env(ROUTING_ADJUSTMENT)]} {
+  foreach {layers share} $::env(ROUTING_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layers $share
+  }
+}
+global_route -allow_congestion
 
 # The clock tree procedures come from flow/common/clock_tree.tcl, which the
 # pre-CTS hook sourced in the same session.
 set_propagated_clock [all_clocks]
+# A leaf's arrival is the mean over its clock pins, since a leaf net spread
+# over 30 um adds up to 9 ps after the buffer.
 proc leaf_arrivals {block} {
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   set arrivals [dict create]
   foreach inst [$block getInsts] {
     if {[string match clock_leaf* [$inst getName]]} {
-      dict set arrivals $inst [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+      set sinks [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction == input"]
+      set total 0.0
+      foreach sink $sinks {
+        set total [expr {$total + [get_property $sink arrival_max_rise]}]
+      }
+      dict set arrivals $inst [expr {$total / [llength $sinks]}]
     }
   }
   return $arrivals
@@ -35,14 +56,22 @@ proc drives_bucket_sram {leaf} {
   return 0
 }
 
+proc report_leaves {arrivals} {
+  set values [dict values $arrivals]
+  puts [format "Clock tree: %d leaves, clock pins at %.1f to %.1f ps on the global route" \
+    [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
 set pads 0
 set arrivals [leaf_arrivals $block]
+report_leaves $arrivals
 set target [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $window}]
 for {set round 0} {$round < 4} {incr round} {
+  global_route -start_incremental
   set added 0
   dict for {leaf arrival} $arrivals {
     set leaf_target [expr {[drives_bucket_sram $leaf] ? $target - $sram_lead : $target}]
-    set count [expr {int(($leaf_target - $arrival) / $pad_step)}]
+    set count [expr {round(($leaf_target - $arrival) / $pad_step)}]
     for {set pad 0} {$pad < $count} {incr pad} {
       set input [$leaf findITerm A]
       add_clock_buffer $::pad_buffer clock_pad[incr pads] [lrange [pin_location $input] 1 2] \
@@ -51,12 +80,16 @@ for {set round 0} {$round < 4} {incr round} {
     }
   }
   puts [format "Clock tree: balance round %d, target %.1f ps, %d delay buffers added" $round $target $added]
+  if {$added > 0} {
+    legalize
+  }
+  global_route -end_incremental -allow_congestion
   if {$added == 0} {
     break
   }
-  legalize
   set arrivals [leaf_arrivals $block]
 }
+report_leaves $arrivals
 
 # PORT BUDGETS
 # The level's constraints again, now counting the budgets from the built tree.
@@ -64,4 +97,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 
 # SETUP AND HOLD REPAIR
+# On the placement estimate, as before. Repair on the global route stopped
+# with an inconsistent parasitics state (EST-0104), and the routing stage
+# repairs on its own global route anyway.
 repair_built_tree

@@ -78,3 +78,35 @@ foreach pin $srams {
   puts [format "SRAM %-50s %8.1f (%+.1f from the register mean)" [get_full_name $pin] \
     [arrival $pin] [expr {[arrival $pin] - $mean}]]
 }
+
+# LEAVES
+# Each leaf driver (a leaf buffer or its ECO twin) with its sink count, the
+# distance from the spreading buffer above it, pads skipped, and its sinks'
+# arrivals.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts [format "%-24s %-20s %5s %8s %8s %8s" leaf spreading sinks "um" min max]
+set leaves [lmap inst [$block getInsts] {expr {[string match clock_leaf* [$inst getName]] ? [list [$inst getName] $inst] : [continue]}}]
+foreach entry [lsort -dictionary -index 0 $leaves] {
+  set inst [lindex $entry 1]
+  set input [$inst findITerm A]
+  set parent [[[$input getNet] getFirstOutput] getInst]
+  while {[string match clock_pad* [$parent getName]]} {
+    set parent [[[[$parent findITerm A] getNet] getFirstOutput] getInst]
+  }
+  set from [[$parent findITerm Y] getBBox]
+  set to [$input getBBox]
+  set distance [expr {double(abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])) / $dbu}]
+  set values [lmap pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction == input"] {arrival $pin}]
+  lassign [summary $values] low mean high
+  puts [format "%-24s %-20s %5d %8.1f %8.1f %8.1f" [$inst getName] [$parent getName] [llength $values] $distance $low $high]
+}
+
+# Every register's arrival, for the histograms in runs/.
+set arrivals [open $::env(REPORTS_DIR)/clock_arrivals_$corner.txt w]
+dict for {group pins} $groups {
+  foreach pin $pins {
+    puts $arrivals [format "%s %.1f" [get_full_name $pin] [arrival $pin]]
+  }
+}
+close $arrivals

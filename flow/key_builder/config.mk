@@ -70,6 +70,9 @@ export PRE_CTS_TCL            = $(COMMON)/clock_tree_pre.tcl
 export POST_CTS_TCL           = $(COMMON)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC_FILE         = $(SDC_FILE)
+# No leaf more than 30 um from its spreading buffer (specification, Clock
+# tree).
+export CLOCK_SPREAD_REACH     = 30
 export HOLD_SLACK_MARGIN      = 20
 
 # ROUTING

@@ -93,6 +93,9 @@ export PRE_CTS_TCL            = $(COMMON)/clock_tree_pre.tcl
 export POST_CTS_TCL           = $(COMMON)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC_FILE         = $(SDC_FILE)
+# No leaf more than 30 um from its spreading buffer (specification, Clock
+# tree).
+export CLOCK_SPREAD_REACH     = 30
 # Hold repair at the tree and at global route aims at the 10 ps of the ECO
 # stage's hold passes. At 20 ps it added 2,898 buffers, 300 um2 of them in
 # the rows above the buckets, and at 10 ps 1,219.
