@@ -68,7 +68,7 @@ proc gather_pins {pins limit span reach} {
   for {set pass 0} {$pass < 20} {incr pass} {
     set parts [list {} {}]
     foreach pin $pins {
-      set distances [lmap point $centres {distance [lrange $pin 1 2] $point}]
+      set distances [lmap point $centres {pin_distance [lrange $pin 1 2] $point}]
       set side [expr {[lindex $distances 1] < [lindex $distances 0] ? 1 : 0}]
       lset parts $side [concat [lindex $parts $side] [list $pin]]
     }
@@ -91,14 +91,14 @@ proc gather_pins {pins limit span reach} {
                  [gather_pins [lindex $parts 1] $limit $span $reach]]
 }
 
-proc distance {from to} {
+proc pin_distance {from to} {
   return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
 }
 
 # Largest distance of a pin from the centre of pins.
 proc farthest {pins} {
   set middle [centre $pins]
-  return [tcl::mathfunc::max {*}[lmap pin $pins {distance [lrange $pin 1 2] $middle}]]
+  return [tcl::mathfunc::max {*}[lmap pin $pins {pin_distance [lrange $pin 1 2] $middle}]]
 }
 
 proc centre {pins} {

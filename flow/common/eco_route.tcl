@@ -49,7 +49,27 @@ proc eco_reroute {before drc_report} {
   if {[info exists ::env(DECAP_TCL)]} {
     source $::env(DECAP_TCL)
   }
-  detailed_route -output_drc $drc_report -verbose 1
+  # The router can stop on a pin without an access point (DRT-1231) on a net
+  # that no edit touched. That net loses its wires too, and the router runs
+  # again, at most four times.
+  set ::eco_drc_report $drc_report
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -variable ::eco_route_log eco_detailed_route} message]} {
+      break
+    }
+    if {$attempt > 4 || ![regexp {Pin (\S+) does not have access point} $::eco_route_log -> pin_name]} {
+      error $message
+    }
+    set pin_name [string map {\\ ""} $pin_name]
+    set slash [string last / $pin_name]
+    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "Routing again without the wires of [$net getName], whose pin $pin_name had no access point"
+  }
 
   # The detailed placer keeps its own copy of the rows, and without a fresh
   # read filler_placement did not see the decaps placed above and covered
@@ -58,6 +78,10 @@ proc eco_reroute {before drc_report} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   return [dict size $changed]
+}
+
+proc eco_detailed_route {} {
+  detailed_route -output_drc $::eco_drc_report -verbose 1
 }
 
 # TIMING OF THE ROUTED DATABASE
