@@ -1077,14 +1077,81 @@ reads (run atcam_top_compact):
      - 479.7 ps mean, 493.6 ps latest
      - 461.5 ps mean, 470.9 ps latest
 
-The partitions' means lie within 18.0 ps of each other, but the slice's own
-leaves spread 85 ps, over the 40 ps window. Its latest register (key7[130],
-281.7 ps after the slice pin) is the only sink of a leaf that stands 83 um
-from its spreading buffer, whose other five leaves lie within 16 um, and the
-tree's M5 wire estimate times that leg far shorter than it is once routed.
-Without that register the skew would be about 66 ps. Spreading buffers that
-gather leaves within 90 um allow such a leg, and a tighter span is the fix
-at the tree that has not been tried.
+Tree inside a partition
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register and SRAM in a partition sees the same five stages: a root
+beside the clock pin, a branch buffer, a clock gate (or a buffer standing in
+for one), a spreading buffer and a leaf buffer. The flow's own tree builder is
+given nothing to build. The sinks are gathered as follows.
+
+- A leaf buffer drives at most 32 clock pins within a 30 x 30 um box.
+- A spreading buffer drives at most 8 leaves within a 90 x 90 um box, and no
+  leaf may stand more than 30 um (Manhattan) from it. The spreading buffer is
+  placed at the centre of its leaves.
+- A gate or stand-in whose registers need more than one spreading buffer is
+  copied, one copy beside each spreading buffer, on the same enable.
+- A branch buffer drives at most 6 gates or stand-ins within 50 um.
+
+Groups are split in two about two centres, seeded at the extreme pins of the
+longer side, each pin going to the nearer centre, until every group meets its
+limits. The median split used before can hand a lone register to a group
+across the die. In release 1.1 it gave key7[130] a leaf of its own 83 um from
+its spreading buffer, whose other five leaves stood within 21 um, because the
+register sat between the west and east groups of its gate and fell on the
+west side of the median. That leg read 52.4 ps of wire delay at SS once
+extracted, against 14.9 ps estimated, and 158 ps of slew, and its extra load
+made the other five leaves 8 ps late as well. Leaves up to 37 um from their
+spreading buffer read within 3 ps of the estimate, so the reach is set at
+30 um, the leaf box. A register that no group reaches gets its own gate copy,
+spreading buffer and leaf (two such registers in the slice).
+
+Leaves are then balanced by delay buffers (BUFx2, about 16 ps at SS) in front
+of the leaf. Each leaf aims at a target 8 ps under the latest leaf, by the
+mean arrival of its clock pins, and takes the shortfall rounded to whole
+buffers, so every leaf ends within 8 ps of the target. Bucket SRAM leaves aim
+12 ps earlier, which pays part of the SRAMs' input hold at FF. The tree is
+timed for this on a global route of the level rather than on the placement
+estimate. In release 1.1 the placement estimate, with M5's RC on every clock
+net, timed the slice's three root legs of 82 to 124 um 12 ps short of the
+extracted wire and the key builder's legs of 109 and 143 um 17 ps short,
+while the global route came within 4 and 10 ps. Each balance round routes
+again only the nets that it changed.
+
+Built this way, the slice reads as below at SS (extracted, make
+lookup_slice-final, before the ECO stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Release 1.1
+     - Gathered tree
+   * - registers, earliest and latest
+     - 196.3 to 281.7 ps
+     - 214.3 to 253.9 ps
+   * - mean insertion
+     - 217.5 ps
+     - 230.8 ps
+   * - window about the mean (limit 20 ps)
+     - -21.2 to +64.2 ps
+     - -16.5 to +23.1 ps
+   * - farthest leaf from its spreading buffer
+     - 82.4 um
+     - 29.3 um
+   * - leaves, spreading buffers, gate copies, delay buffers
+     - 136, 42, 11, 73
+     - 133, 49, 18, 185
+
+The spread has fallen from 85.4 to 39.6 ps, but the window is still 3.1 ps
+over on the late side. What is left comes from the root legs. The global
+route timed the slice's west legs (76 to 125 um from the root, 134 to 157 ps
+of slew) 13 to 16 ps short of the extraction and its east legs 2 to 8 ps
+long, so the registers fall into two groups about 20 ps apart. Legs that
+long need repeaters, or a timing of the tree that sees the coupling of the
+routed wire, and neither has been tried. Mean insertion rises by 13 ps,
+because the global route times the latest leaf later than the placement
+estimate did and every leaf is padded up to it.
 
 In the release 1.1 run the key builder's pin came out at 302.8 ps, 13.5 ps
 earlier than the tree's estimate after padding, which moves in 24 ps steps

@@ -60,9 +60,12 @@ proc eco_reroute {before drc_report} {
     if {$attempt > 4 || ![regexp {Pin (\S+) does not have access point} $::eco_route_log -> pin_name]} {
       error $message
     }
-    set pin_name [string map {\\ ""} $pin_name]
+    # The message gives the pin as the database names it, brackets escaped.
     set slash [string last / $pin_name]
     set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "$message: no instance for pin $pin_name"
+    }
     set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
