@@ -427,3 +427,93 @@ and the renamed registers in equivalence.
        model's single node at a centre is not where the current really
        enters.
      - Run: atcam_top_grid
+
+Review of the release 1.2 clock plan
+------------------------------------
+
+The clock plan of release 1.2 (gathering about two centres within a 30 um
+reach, leaf balance on a global route, the top's trunk turned under the key
+builder, two pad sizes and the trim) was reviewed against the requirements
+and the Clock tree section alone. The insertion and skew budgets (550 ps of
+595, 20 + 40 + 20 ps), the port budget arithmetic, the reach against the
+farthest leaf, the pad rounds approaching each target from below, the key
+builder's tap against a feed from the midpoint, and the gate copies (each
+copy takes the clock, enable and test enable of its gate) were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R35
+     - The section quoted the compact die's top (slice pins at 318.3 ps, a
+       480 ps leaf target) beside the gathered slice (mean 230.8 ps). Taken
+       together they put the slice's latest register at 574.5 ps and pin
+       plus mean 29 ps over the 520 ps that the target allows, which no
+       build of release 1.2 has shown, since each pin's target follows its
+       partition's measured mean.
+     - serious
+     - The figures of release 1.2 come from one build of every level. The
+       skew check reads the latest sink and each partition's window about
+       its mean from the extracted levels, at SS and FF.
+     - ``make clock-skew`` in the release 1.2 sign-off run
+   * - R36
+     - Wire delay keeps its value at FF while a BUFx2 keeps 60% of its SS
+       delay, so legs padded at SS alone drift apart at FF. Release 1.1 read
+       119.3 ps of skew at FF on the compact die, and the plan let it pass
+       as a figure reported only.
+     - serious
+     - The 100 ps limit holds at FF too: the skew check judges FF and
+       writes a pending row on a miss. The top's pads other than the pairs
+       are chosen on the larger error over SS and FF. Inside a partition
+       every leaf is within 30 um of its spreading buffer, so the legs
+       differ little in wire.
+     - ``make clock-skew``, keys atcam_top-clock-skew and
+       atcam_top-clock-skew-ff
+   * - R37
+     - A 39.6 ps spread inside the 40 ps window read -16.5 to +23.1 ps about
+       the mean, and would read +-19.8 ps about its midrange.
+     - moderate
+     - No change. The top balances the partitions' means, so the window is
+       read about the mean, as the 20 + 40 + 20 ps derivation needs.
+     - The windows reported by ``make clock-skew``
+   * - R38
+     - Leaves are padded in whole BUFx2 steps and land within 8 ps of their
+       aim, so a bucket SRAM leaf (12 ps earlier) can end 4 ps after the
+       leaf that drives its address, or 28 ps before it, costing the
+       address path at edge 8 that much setup.
+     - moderate
+     - No change. SRAM hold at FF and the address setup at SS are timed by
+       sign-off with the built tree; both passed on the gathered slice.
+     - The slice's sign-off, timing items at SS and FF
+   * - R39
+     - A new flop of a late change must join an existing leaf under a gate
+       of a compatible enable, and a leaf built to its 32 pins has no room.
+     - moderate
+     - No change. Only the key builder's late change adds flops (two), and
+       each takes the clock leaf of the data register beside it, of the same
+       gate. [frozen] checks that the tree is otherwise kept, and the
+       revision B sign-off times the leaf's new load.
+     - Revision B sign-off, item frozen
+   * - R40
+     - The key builder's pin stood +10.7 ps at SS and +3.1 ps at FF of its
+       target. Swapping one BUFx24 pad for a BUFx2 would read +5.2 and
+       -2.1 ps.
+     - note
+     - Not changed in release 1.2. The trim chooses on the placement
+       estimate, and the 7.9 ps by which the branch extracts later is not
+       fed back. The offset is listed open.
+     - The top's clock report in the release 1.2 sign-off run
+   * - R41
+     - ring_clk is padded to the clk leaf target at SS alone. At FF its
+       chain of BUFx2 keeps about 60% of its delay and ring_out_* hold is
+       timed against the neighbours' clock. The section also called the
+       trunk double width, while it is drawn at minimum width.
+     - note
+     - ring_out_* hold at FF is timed by sign-off in func and shift modes.
+       The trunk's width is stated as drawn.
+     - The top's sign-off, hold at FF

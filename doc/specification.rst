@@ -1046,8 +1046,8 @@ Clock tree
 ----------
 
 clk enters on the south edge within 10 um of the SW corner, off the engine's
-spine. The top trunk runs north through the SW region on M5 and M6 with double
-width and spacing, turns east just under the key builder, enters the spine
+spine. The top trunk runs north through the SW region on M5 and M6 at minimum
+width with double spacing, turns east just under the key builder, enters the spine
 through the channel east of it and runs along the spine to its midpoint in
 the channel between the pairs, and branches there to the four slices' clock
 pins. The key builder and the SW leaf groups are tapped where the trunk

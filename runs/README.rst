@@ -219,3 +219,23 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - 0 router markers, 0 judged DRC markers (gds/cells failed on the other build's slice GDS)
      - die 439.56 x 219.78 um; ir 1.48% VDD, 1.50% VSS in sign-off
      - 24052f2
+   * - `lookup_slice_clock_tree <lookup_slice_clock_tree.rst>`_
+     - lookup_slice, key_builder
+     - sign-off (slice), ECO stage (key builder)
+     - +13.3 (slice, sign-off), +9.3 (key builder, flow)
+     - 0 (slice)
+     - +9.8 at FF (slice, sign-off), +13.5 at FF (key builder, flow)
+     - 0
+     - 0 (slice)
+     - slice wire 281,000 um
+     - 2cde65c
+   * - `signoff_release_1_2_first <signoff_release_1_2_first.rst>`_
+     - lookup_slice, key_builder
+     - ECO stage stopped (slice); sign-off FAIL (key builder)
+     - +2.8 (key builder)
+     - not read
+     - +10.7 at FF (key builder)
+     - 0
+     - 0 judged (key builder)
+     - key builder port skew 56.7 ps, slew 0.365 ns at 20 pins
+     - 5b02247

@@ -7,7 +7,8 @@ import klayout.lay as lay
 # corner, with the earlier build in grey behind the later one in blue.
 # Arguments: the PNG, then groups of five: title, earlier label, earlier
 # arrivals file, later label, later arrivals file (clock_arrivals_CORNER.txt
-# as the clock report writes it).
+# as the clock report writes it). An earlier file of - draws the later build
+# alone.
 COLOURS = {"axis": 0x000000, "earlier": 0xb0b0b0, "later": 0x3060c0, "window": 0xd04040}
 BIN = 2.0          # ps
 WIDTH = 120.0      # ps shown in each panel
@@ -19,6 +20,8 @@ groups = [sys.argv[index:index + 5] for index in range(2, len(sys.argv), 5)]
 
 
 def arrivals(path):
+    if path == "-":
+        return []
     with open(path) as lines:
         return [float(line.split()[1]) for line in lines if line.strip()]
 
@@ -77,9 +80,10 @@ for number, (title, earlier_label, earlier_file, later_label, later_file) in enu
         top.shapes(layers["axis"]).insert(db.DBox(left + tick - 0.15, bottom - 2.0, left + tick + 0.15, bottom))
         text(f"{start + tick:.0f}", left + tick - 3.0, bottom - 7.0)
     text(f"{title}, register clock arrival (ps)", left, bottom + HEIGHT + 9.0, 3.5)
-    earlier_mean = sum(earlier) / len(earlier)
-    text(f"{earlier_label}: {min(earlier):.1f} to {max(earlier):.1f}, mean {earlier_mean:.1f}",
-         left, bottom + HEIGHT + 4.5, 2.8)
+    if earlier:
+        earlier_mean = sum(earlier) / len(earlier)
+        text(f"{earlier_label}: {min(earlier):.1f} to {max(earlier):.1f}, mean {earlier_mean:.1f}",
+             left, bottom + HEIGHT + 4.5, 2.8)
     text(f"{later_label}: {min(later):.1f} to {max(later):.1f}, mean {mean:.1f} (red: mean +/- 20 ps)",
          left, bottom + HEIGHT + 0.5, 2.8)
 

@@ -19,6 +19,15 @@ set ::branch_span [expr {50 * $dbu}]
 # centres (gather_pins) rather than at the median.
 set ::spread_reach [expr {[env_var_exists_and_non_empty CLOCK_SPREAD_REACH] ? int($::env(CLOCK_SPREAD_REACH) * $dbu) : 0}]
 
+
+# Leaf balance. Bucket SRAM leaves aim earlier by sram_lead, which pays part
+# of the SRAMs' 50 ps input hold at FF and costs the row address at edge 8 as
+# much setup. The descriptor SRAMs get no lead, because their address from
+# the gather has no setup slack to give.
+set ::leaf_window 8              ;# ps
+set ::sram_lead 12               ;# ps
+set ::pad_step 16                ;# ps, one BUFx2 into a leaf at SS, rounded up
+
 set ::clock_leaves 0
 set ::clock_spreads 0
 set ::clock_stand_ins 0
@@ -296,4 +305,51 @@ proc repair_built_tree {} {
   report_tns
   report_wns
   report_worst_slack -min
+}
+
+# LEAF TIMING
+# A leaf's arrival is the mean over its clock pins, since a leaf net spread
+# over 30 um adds up to 9 ps after the buffer.
+proc leaf_arrivals {block} {
+  estimate_parasitics -global_routing
+  set arrivals [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match clock_leaf* [$inst getName]]} {
+      set sinks [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction == input"]
+      set total 0.0
+      foreach sink $sinks {
+        set total [expr {$total + [get_property $sink arrival_max_rise]}]
+      }
+      dict set arrivals $inst [expr {$total / [llength $sinks]}]
+    }
+  }
+  return $arrivals
+}
+
+proc drives_bucket_sram {leaf} {
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "fakeram_256x128"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc report_leaves {arrivals} {
+  set values [dict values $arrivals]
+  puts [format "Clock tree: %d leaves, clock pins at %.1f to %.1f ps on the global route" \
+    [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Fixes every cell of the built tree in place (FIRM), so that later
+# legalization moves only logic.
+proc fix_clock_cells {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr count
+    }
+  }
+  puts "Clock tree: $count cells fixed in place"
 }

@@ -5,13 +5,7 @@ set block [ord::get_db_block]
 # rounds, each adding the shortfall rounded to whole buffers, so that every
 # leaf ends within half a buffer of the target. The target lies the allowed
 # window below the latest leaf at SS before any padding. Bucket SRAM leaves
-# aim earlier by sram_lead, which pays part of the SRAMs' 50 ps input hold at
-# FF and costs the row address at edge 8 as much setup. The descriptor SRAMs
-# get no lead, because their address from the gather has no setup slack to
-# give.
-set window 8                   ;# ps
-set sram_lead 12               ;# ps
-set pad_step 16                ;# ps, one BUFx2 into a leaf at SS, rounded up
+# aim earlier (clock_tree.tcl, sram_lead).
 
 # The tree is timed on a global route, because the placement estimate timed
 # the root legs of release 1.1 up to 17 ps short of their routed wire and the
@@ -29,49 +23,16 @@ global_route -allow_congestion
 # The clock tree procedures come from flow/common/clock_tree.tcl, which the
 # pre-CTS hook sourced in the same session.
 set_propagated_clock [all_clocks]
-# A leaf's arrival is the mean over its clock pins, since a leaf net spread
-# over 30 um adds up to 9 ps after the buffer.
-proc leaf_arrivals {block} {
-  estimate_parasitics -global_routing
-  set arrivals [dict create]
-  foreach inst [$block getInsts] {
-    if {[string match clock_leaf* [$inst getName]]} {
-      set sinks [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction == input"]
-      set total 0.0
-      foreach sink $sinks {
-        set total [expr {$total + [get_property $sink arrival_max_rise]}]
-      }
-      dict set arrivals $inst [expr {$total / [llength $sinks]}]
-    }
-  }
-  return $arrivals
-}
-
-proc drives_bucket_sram {leaf} {
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "fakeram_256x128"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc report_leaves {arrivals} {
-  set values [dict values $arrivals]
-  puts [format "Clock tree: %d leaves, clock pins at %.1f to %.1f ps on the global route" \
-    [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-
 set pads 0
 set arrivals [leaf_arrivals $block]
 report_leaves $arrivals
-set target [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $window}]
+set target [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $::leaf_window}]
 for {set round 0} {$round < 4} {incr round} {
   global_route -start_incremental
   set added 0
   dict for {leaf arrival} $arrivals {
-    set leaf_target [expr {[drives_bucket_sram $leaf] ? $target - $sram_lead : $target}]
-    set count [expr {round(($leaf_target - $arrival) / $pad_step)}]
+    set leaf_target [expr {[drives_bucket_sram $leaf] ? $target - $::sram_lead : $target}]
+    set count [expr {round(($leaf_target - $arrival) / $::pad_step)}]
     for {set pad 0} {$pad < $count} {incr pad} {
       set input [$leaf findITerm A]
       add_clock_buffer $::pad_buffer clock_pad[incr pads] [lrange [pin_location $input] 1 2] \
@@ -90,6 +51,11 @@ for {set round 0} {$round < 4} {incr round} {
   set arrivals [leaf_arrivals $block]
 }
 report_leaves $arrivals
+
+# The tree's cells stay where they were timed. The hold repair of the tree
+# and global route stages legalized new buffers around them, and moved the
+# key builder's pads up to 8 um from their leaves in its crowded west strip.
+fix_clock_cells $block
 
 # PORT BUDGETS
 # The level's constraints again, now counting the budgets from the built tree.

@@ -100,12 +100,16 @@ proc eco_nearest {pattern x y} {
 }
 
 # LEGALIZATION
-# Only cells that the base did not have move: every base instance is locked
-# around the detailed placement and given back its status after it.
+# Only new and resized cells move: every other base instance is locked around
+# the detailed placement and given back its status after it. Locked, the 15
+# cells that the slice's hold pass at SS sized up for setup overlapped their
+# neighbours (DPL-0033).
 proc eco_legalize {before reach} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

@@ -25,8 +25,9 @@ freeze), and the two late changes are made as revision B by scripts on the
 routed revision A databases (specification, Late changes (revision B)).
 
 This commit prepares release 1.2, which changes no function, RTL, latency,
-partition area or pin edge. Its own `make signoff` from a clean checkout has
-not been run yet. Each change was built and measured on its own, on release
+partition area or pin edge. Its first `make signoff` from a clean checkout
+stopped in the partitions (run signoff_release_1_2_first), and it has not
+been run again. Each change was built and measured on its own, on release
 1.1's databases, as the runs below name:
 
 | Figure | Release 1.1 (364fb72) | This commit, trial builds |
@@ -41,7 +42,7 @@ not been run yet. Each change was built and measured on its own, on release
 | Slice setup at SS, hold at SS and FF | +8.7, +20.0, +9.2 ps | +13.3, +27.4 (flow), +9.8 ps; SIGNOFF PASS, 29 checks (lookup_slice_clock_tree) |
 | Slice wire | 281,178 um | 281,000 um, unchanged (lookup_slice_clock_tree) |
 | Power on the workload | 177.98 mW | not run |
-| `make signoff` | 6 h 54 min | not run; release 1.1's stage times in the new stage order give about 5 h 30 min |
+| `make signoff` | 6 h 54 min | first run stopped after 1 h 9 min in the partitions (signoff_release_1_2_first); the slice reached fill in 25 minutes against 51 |
 
 What changed for release 1.2:
 - **Top grid** (specification, Power grid and IR drop; run atcam_top_grid).
@@ -123,7 +124,17 @@ Closed:
 Open:
 - Release 1.2's own `make signoff` from a clean checkout, which is the only
   run that can sign the changes above off together. Until then the verdicts
-  and the targets table below are release 1.1's.
+  and the targets table below are release 1.1's. Its first run, from
+  5b02247, stopped in the partitions after 1 h 9 min (run
+  signoff_release_1_2_first). The slice's ECO stage stopped in its hold pass
+  at SS on a legalization that held resized cells locked, which is fixed.
+  The key builder failed sign-off on port skew (56.7 ps against 44.4 ps),
+  from a spreading buffer whose pads moved and whose net detoured in the
+  crowded west strip, and on slew at 20 pins of one detoured net (0.365 ns
+  against 0.32 ns). The tree's cells are now fixed after the balance. In one
+  rebuild the key builder's window came to -12.2 to +16.4 ps, but the
+  slice's widened to -26.4 to +36.0 ps, and its ECO stage stopped on a
+  resizer error (RSZ-0074). The detoured slew net has no fix yet.
 - Skew through the hierarchy was measured with the new top tree only on
   release 1.1's partitions (90.7 ps at SS, 94.1 ps at FF), and with the new
   partition trees only inside each partition. The specification's own
