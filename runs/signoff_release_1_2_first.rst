@@ -130,7 +130,7 @@ table gives the results.
      - -12.2 to +16.4 ps (FF -18.4 to +17.5 ps)
    * - key builder sign-off
      - FAIL: port skew 56.7 ps, slew 0.365 ns
-     - REBUILD_KB_SIGNOFF
+     - FAIL on electrical alone: one pin (_37865_/A) at 0.32 ns slew at FF against 0.32 ns; port skew passes, setup +4.7 ps, hold +16.7 ps
 
 The fixed tree cells brought the key builder inside its window, but the
 slice, which met its window without them, came out 36 ps late on one side.
