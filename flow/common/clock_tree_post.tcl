@@ -52,10 +52,13 @@ for {set round 0} {$round < 4} {incr round} {
 }
 report_leaves $arrivals
 
-# The tree's cells stay where they were timed. The hold repair of the tree
-# and global route stages legalized new buffers around them, and moved the
-# key builder's pads up to 8 um from their leaves in its crowded west strip.
-fix_clock_cells $block
+# The tree's cells stay where they were timed, at levels that set
+# CLOCK_TREE_FIRM. The hold repair of the tree and global route stages
+# legalized new buffers around them, and moved the key builder's pads up to
+# 8 um from their leaves in its crowded west strip.
+if {[info exists ::env(CLOCK_TREE_FIRM)] && $::env(CLOCK_TREE_FIRM)} {
+  fix_clock_cells $block
+}
 
 # PORT BUDGETS
 # The level's constraints again, now counting the budgets from the built tree.

@@ -73,6 +73,10 @@ export LEVEL_SDC_FILE         = $(SDC_FILE)
 # No leaf more than 30 um from its spreading buffer (specification, Clock
 # tree).
 export CLOCK_SPREAD_REACH     = 30
+# Tree cells fixed in place after the balance. Without, the hold buffers of
+# the vector inputs pushed one spreading buffer's pads 4 to 9 um off their
+# leaves and the port registers spread 56.7 ps (run signoff_release_1_2_first).
+export CLOCK_TREE_FIRM        = 1
 export HOLD_SLACK_MARGIN      = 20
 
 # ROUTING

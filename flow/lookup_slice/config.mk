@@ -96,6 +96,10 @@ export LEVEL_SDC_FILE         = $(SDC_FILE)
 # No leaf more than 30 um from its spreading buffer (specification, Clock
 # tree).
 export CLOCK_SPREAD_REACH     = 30
+# Tree cells left free after the balance. With them fixed, one rebuild from
+# the same placement read -26.4/+36.0 ps about the mean at SS against
+# -13.3/+16.4 ps without (run signoff_release_1_2_first).
+export CLOCK_TREE_FIRM        = 0
 # Hold repair at the tree and at global route aims at the 10 ps of the ECO
 # stage's hold passes. At 20 ps it added 2,898 buffers, 300 um2 of them in
 # the rows above the buckets, and at 10 ps 1,219.
