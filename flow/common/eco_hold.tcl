@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source [file dirname [info script]]/eco_route.tcl
 source [file dirname [info script]]/eco_edit.tcl
+source [file dirname [info script]]/wide_nets.tcl
 
 # Hold repair on the routed database with one corner loaded, as sign-off
 # times it. A session that holds both corners takes the neighbors' edge from
@@ -41,13 +42,15 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "Slew and capacitance violations at $corner: $electrical"
-if {$hold_slack >= $::env(ECO_HOLD_PASS_MARGIN) && ($corner eq "fast" || ($setup_slack >= 0 && $electrical == 0))} {
+set slow_nets [extracted_slew_nets]
+if {$hold_slack >= $::env(ECO_HOLD_PASS_MARGIN) && [llength $slow_nets] == 0 && ($corner eq "fast" || ($setup_slack >= 0 && $electrical == 0))} {
   puts "Hold at $corner is at or above $::env(ECO_HOLD_PASS_MARGIN) ps: nothing to repair"
   exit
 }
 set before [eco_snapshot]
 remove_fillers
 global_route -start_incremental
+split_slow_nets $slow_nets eco_slew_$corner
 # The pass at FF cannot see setup at SS, so the pass at SS, which runs after
 # it, first takes back any setup that the fast pass spent. It also repairs
 # slew on the extraction of the routes as they now stand: at the top a net
@@ -58,7 +61,10 @@ if {$corner eq "slow"} {
     report_check_types -max_slew -max_capacitance -violators
     repair_design -slew_margin $::env(SLEW_MARGIN)
   }
-  repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer"
+  if {[catch {repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer"} message]} {
+    puts "Setup repair with buffering stopped: $message"
+    repair_timing -setup -setup_margin 0 -sequence "sizeup,swap"
+  }
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_PASS_MARGIN) -max_buffer_percent 20
 # Only the new buffers move. A free legalization shifted 3,217 cells in the

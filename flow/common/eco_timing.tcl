@@ -41,10 +41,18 @@ if {[info exists ::env(ECO_SPLIT_DRIVERS)]} {
 }
 puts "Buffers on wide nets: $::split_buffers"
 
+split_slow_nets [extracted_slew_nets] eco_slew
+
 if {$::env(ECO_REPAIR_SLEW)} {
   repair_design -slew_margin $::env(SLEW_MARGIN)
 }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer"
+# The buffer move builds its trees from the global routes, and one slice
+# build stopped in it with RSZ-0074 on a net that the incremental route held
+# in part. Sizing alone then carries on from where it stopped.
+if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer"} message]} {
+  puts "Setup repair with buffering stopped: $message"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap"
+}
 if {$::env(ECO_REPAIR_HOLD)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }

@@ -32,3 +32,45 @@ proc split_net {net buffer prefix} {
   }
   return $count
 }
+
+# SLEW ON THE EXTRACTION
+# repair_design sizes by its own wire estimate (EST-0027), so it misses a net
+# that routing took around a crowded strip. In the key builder a BUFx16f drove
+# 18 loads in a 30 x 17 um box over 186 um of wire, and read 0.365 ns at SS
+# against Liberty's 0.32 ns. Every net with a load over 288 ps on the
+# extraction, 10% under that limit, gets a buffer at each group of its loads,
+# and the driver's wire, now to one pin a group, is routed again. Only levels
+# that set ECO_SPLIT_SLEW do this.
+set ::extracted_slew_limit 288
+
+proc extracted_slew_nets {} {
+  set nets [dict create]
+  if {![info exists ::env(ECO_SPLIT_SLEW)] || !$::env(ECO_SPLIT_SLEW)} {
+    return {}
+  }
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $::extracted_slew_limit} {
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] $net
+      puts [format "Extracted slew %.1f ps at %s" $slew [get_full_name $pin]]
+    }
+  }
+  puts "Nets over $::extracted_slew_limit ps of slew on the extraction: [dict size $nets]"
+  return [dict values $nets]
+}
+
+# Buffer names go on from the last one of an earlier pass, since revision B
+# starts from the base's database.
+proc split_slow_nets {nets prefix} {
+  set block [ord::get_db_block]
+  if {![info exists ::split_buffers]} {
+    set ::split_buffers 0
+  }
+  while {[$block findInst ${prefix}_[expr {$::split_buffers + 1}]] ne "NULL"} {
+    incr ::split_buffers
+  }
+  foreach net $nets {
+    split_net $net BUFx4_ASAP7_75t_R $prefix
+  }
+}

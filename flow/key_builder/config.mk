@@ -89,6 +89,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(COMMON)/global_route_pre.tcl
 # the repair on the routed database (make key_builder-eco) mends slew. Setup
 # and hold were met there.
 export ECO_REPAIR_SLEW  = 1
+# Nets over 288 ps of slew on the extraction get a buffer at their loads
+# (flow/common/wide_nets.tcl), since repair_design does not see routing detours.
+export ECO_SPLIT_SLEW   = 1
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN  = 0
 export ECO_REPAIR_HOLD  = 1
