@@ -9,6 +9,10 @@ FLOW_VARIANT ?= base
 # alone, and the late changes route new nets beside these paths.
 export ECO_HOLD_PASS_MARGIN ?= 10
 
+# The hold pass at SS takes setup back to this margin on wires that it has not
+# extracted. In the slice it read +1.7 ps there and -7.0 ps once extracted.
+export ECO_PASS_SETUP_MARGIN ?= 10
+
 # The platform sets its own DONT_USE_CELLS, so the list is given on the command
 # line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -81,8 +85,9 @@ $(1)-final: $(1)-route
 
 # Repair of the last setup and hold misses on the routed database with its
 # own extraction; only the nets that change are routed again. Clock pin slew
-# at TT follows, then two hold passes with one corner loaded, at FF and then
-# at SS. It runs once
+# at TT follows, then two rounds of hold passes with one corner loaded, at FF
+# and then at SS, the second for what the first round's sizing at SS took from
+# hold at FF. A pass with nothing to repair ends at once. It runs once
 # on each routed database, which eco.done marks.
 .PHONY: $(1)-eco
 $(1)-eco: $(1)-final
@@ -95,6 +100,10 @@ $(1)-eco: $(1)-final
 	  RUN_CORNER=fast $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_hold,6_1_fill.odb,,eco_hold_fast) && \
 	  $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_extract,6_1_fill.odb,,eco_extract_slow) && \
 	  RUN_CORNER=slow SIGNOFF_ROLE=slow $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_hold,6_1_fill.odb,,eco_hold_slow) && \
+	  $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_extract,6_1_fill.odb,,eco_extract_fast) && \
+	  RUN_CORNER=fast $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_hold,6_1_fill.odb,,eco_hold_fast_again) && \
+	  $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_extract,6_1_fill.odb,,eco_extract_slow) && \
+	  RUN_CORNER=slow SIGNOFF_ROLE=slow $$(call run_tcl,$(1),$$(FLOW_VARIANT),eco_hold,6_1_fill.odb,,eco_hold_slow_again) && \
 	  $$(call orfs,$(1),$$(FLOW_VARIANT)) do-6_final.sdc do-6_report do-gds && \
 	  $$(MAKE) --no-print-directory $(1)-clock-report $(1)-corner-timing REPORT_ODB=6_final.odb && \
 	  touch $$$$results/eco.done; \

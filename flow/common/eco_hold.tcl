@@ -43,7 +43,8 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "Slew and capacitance violations at $corner: $electrical"
 set slow_nets [extracted_slew_nets]
-if {$hold_slack >= $::env(ECO_HOLD_PASS_MARGIN) && [llength $slow_nets] == 0 && ($corner eq "fast" || ($setup_slack >= 0 && $electrical == 0))} {
+set setup_margin [expr {[info exists ::env(ECO_PASS_SETUP_MARGIN)] ? $::env(ECO_PASS_SETUP_MARGIN) : 0}]
+if {$hold_slack >= $::env(ECO_HOLD_PASS_MARGIN) && [llength $slow_nets] == 0 && ($corner eq "fast" || ($setup_slack >= $setup_margin && $electrical == 0))} {
   puts "Hold at $corner is at or above $::env(ECO_HOLD_PASS_MARGIN) ps: nothing to repair"
   exit
 }
@@ -52,18 +53,20 @@ remove_fillers
 global_route -start_incremental
 split_slow_nets $slow_nets eco_slew_$corner
 # The pass at FF cannot see setup at SS, so the pass at SS, which runs after
-# it, first takes back any setup that the fast pass spent. It also repairs
+# it, first takes back any setup that the fast pass spent, to
+# ECO_PASS_SETUP_MARGIN. It also repairs
 # slew on the extraction of the routes as they now stand: at the top a net
 # that the ECO stage routed again crossed a slice on thin metal (7 kOhm,
 # 32 fF) and reached 475 ps at SS against 320.
 if {$corner eq "slow"} {
+  split_long_wires $setup_margin eco_wire_$corner
   if {$electrical > 0} {
     report_check_types -max_slew -max_capacitance -violators
     repair_design -slew_margin $::env(SLEW_MARGIN)
   }
-  if {[catch {repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer"} message]} {
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"} message]} {
     puts "Setup repair with buffering stopped: $message"
-    repair_timing -setup -setup_margin 0 -sequence "sizeup,swap"
+    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap"
   }
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_PASS_MARGIN) -max_buffer_percent 20

@@ -42,6 +42,7 @@ if {[info exists ::env(ECO_SPLIT_DRIVERS)]} {
 puts "Buffers on wide nets: $::split_buffers"
 
 split_slow_nets [extracted_slew_nets] eco_slew
+split_long_wires $::env(ECO_SETUP_MARGIN) eco_wire
 
 if {$::env(ECO_REPAIR_SLEW)} {
   repair_design -slew_margin $::env(SLEW_MARGIN)

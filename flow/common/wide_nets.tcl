@@ -62,7 +62,7 @@ proc extracted_slew_nets {} {
 
 # Buffer names go on from the last one of an earlier pass, since revision B
 # starts from the base's database.
-proc split_slow_nets {nets prefix} {
+proc free_split_names {prefix} {
   set block [ord::get_db_block]
   if {![info exists ::split_buffers]} {
     set ::split_buffers 0
@@ -70,7 +70,52 @@ proc split_slow_nets {nets prefix} {
   while {[$block findInst ${prefix}_[expr {$::split_buffers + 1}]] ne "NULL"} {
     incr ::split_buffers
   }
+}
+
+proc split_slow_nets {nets prefix} {
+  free_split_names $prefix
   foreach net $nets {
     split_net $net BUFx4_ASAP7_75t_R $prefix
   }
+}
+
+# LONG WIRES ON CRITICAL PATHS
+# A repeater that routing put on a descriptor read data bit still drove 41
+# gather inputs across the slice, and its far loads read 62 ps of extracted
+# wire, which sizing the repeater does not shorten. Its two worst endpoints
+# missed setup by 9.2 and 5.2 ps after the ECO stage. On every path under the
+# margin, a net with more than 40 ps of wire to a load, whose loads do not fit
+# one group, gets a buffer at each group. Only levels that set ECO_SPLIT_WIRES
+# do this.
+proc split_long_wires {margin prefix} {
+  if {![info exists ::env(ECO_SPLIT_WIRES)] || !$::env(ECO_SPLIT_WIRES)} {
+    return
+  }
+  set nets [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "input" && $arrival - $previous > 40} {
+        set net [get_nets -of_objects $pin]
+        dict set nets [get_full_name $net] $net
+      }
+      set previous $arrival
+    }
+  }
+  free_split_names $prefix
+  set count 0
+  foreach net [dict values $nets] {
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      lappend loads [list $pin [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    }
+    if {[llength [split_loads $loads]] > 1} {
+      puts "Long wire on a critical path: [get_full_name $net], [llength $loads] loads"
+      incr count [split_net $net BUFx4_ASAP7_75t_R $prefix]
+    }
+  }
+  puts "Buffers on long wires of critical paths: $count"
 }

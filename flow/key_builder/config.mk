@@ -92,6 +92,9 @@ export ECO_REPAIR_SLEW  = 1
 # Nets over 288 ps of slew on the extraction get a buffer at their loads
 # (flow/common/wide_nets.tcl), since repair_design does not see routing detours.
 export ECO_SPLIT_SLEW   = 1
+# Nets with over 40 ps of extracted wire on a path under the margin get a
+# buffer at each group of their loads (flow/common/wide_nets.tcl).
+export ECO_SPLIT_WIRES  = 1
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN  = 0
 export ECO_REPAIR_HOLD  = 1

@@ -123,6 +123,9 @@ export ECO_REPAIR_SLEW   = 0
 # extraction after its routing -13.0 ps and the final one -19.6 ps, on the
 # descriptor read data into the row offset register, whose last 60 um of
 # wire are routed again.
+# Nets with over 40 ps of extracted wire on a path under the margin get a
+# buffer at each group of their loads (flow/common/wide_nets.tcl).
+export ECO_SPLIT_WIRES  = 1
 export ECO_SETUP_MARGIN  = 30
 export ECO_HOLD_MARGIN   = 5
 export ECO_REPAIR_HOLD   = 1
