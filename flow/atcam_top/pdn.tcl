@@ -51,6 +51,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
+# 0.5 um above and below a partition. With 1 um the top grid's M5 straps
+# stopped short of the VSS rail of the first spine row (y 105.03), which then
+# reached the grid only in the channels, up to 85 um away, and a cluster of
+# clock buffers on it read 2.36% of VSS drop.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {key_builder lookup_slice} \
-  -halo {1 1 1 1}
+  -halo {1 0.5 1 0.5}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
