@@ -59,9 +59,16 @@ proc true_output {flop name} {
   return $net
 }
 
+# One buffer more on the way in. The other vector inputs took their hold
+# buffers at the tree stage's 20 ps margin, and the sideband only the late
+# change's passes at 10 ps in func mode. Across the top, in shift mode at FF,
+# it then missed hold by 3.9 ps.
+set delayed_net [eco_new_net eco_sideband_delayed]
+eco_cell eco_sideband_delay BUFx2_ASAP7_75t_R $buffer [list A $sideband_net Y $delayed_net]
+
 lassign [$buffer getLocation] x y
 set input_sideband [sideband_stage {input_sideband$_DFF_P_} \
-  [eco_nearest {input_profile*} $x $y] $sideband_net]
+  [eco_nearest {input_profile*} $x $y] $delayed_net]
 
 # The second stage sits among the profile register's enable bits, which lie
 # beside the memory's read pins.
