@@ -130,6 +130,10 @@ atcam_top-final:
 # Repair of slew and setup on the routed database with its own extraction,
 # then clock pin slew at TT, then hold at FF and at SS, each with one corner
 # loaded, once on each routed database, which eco.done marks.
+# The top's hold passes aim at 18 ps. Timed flat, the key builder's outputs
+# into the top's registers read 11 ps less at FF than on the partition's
+# view, and at 10 ps they came to +2.3 ps across (release 1.2 second run).
+atcam_top-eco atcam_top-eco-hold: export ECO_HOLD_PASS_MARGIN = 18
 .PHONY: atcam_top-eco
 atcam_top-eco:
 	if [ ! -f $(TOP_RESULTS)/eco.done ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/eco.done ]; then \
