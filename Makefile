@@ -62,7 +62,9 @@ signoff:
 	  echo "signoff: $$stage: $$code"; [ "$$code" = 0 ] || status=1; \
 	done; exit $$status
 
-signoff-stages: stage-signoff-checks stage-signoff-checks-revb
+# The top's sign-off runs start once their builds are done, beside the checks.
+signoff-stages: stage-signoff-checks stage-signoff-checks-revb stage-signoff-run-atcam_top \
+	stage-signoff-run-atcam_top_revb
 
 # Builds end the make of their dependents when they fail.
 .PHONY: $(addprefix stage-,$(SIGNOFF_STAGE_LIST))
