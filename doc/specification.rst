@@ -872,6 +872,23 @@ clock pins to 60 ps at TT, and one leaf of 32 sinks over 19 x 29 um of the
 gather region read 75.1 ps once routed. The key builder, whose worst clock
 pin reads 57.0 ps, sets no threshold and skips the step.
 
+Two hold passes follow, at FF and then at SS, each with one corner loaded,
+and then a second round of both. The pass at FF cannot see setup at SS, and
+in the second release 1.2 run its 43 buffers cost the row offset path 97 ps
+at SS. The pass at SS takes setup back to 10 ps, because the wires of its
+own changes are not yet extracted, and the second round mends what its
+sizing took from hold at FF. Both partitions also split two kinds of net
+that the resizer's wire estimate does not see:
+
+- On every path under the margin, a net with more than 40 ps of extracted
+  wire to a load, whose loads do not fit one group of 32 within 30 um, gets
+  a buffer at each group. A repeater on descriptor read data bit 11 drove 41
+  gather inputs across the slice, and its far loads read 62 ps of wire,
+  which sizing the repeater did not shorten.
+- In the key builder, a net with a load over 288 ps of extracted slew, 10%
+  under Liberty's 320 ps, gets a buffer at its loads. Routing took one net
+  186 um around the vector input strip for loads within 30 x 17 um.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1194,15 +1211,34 @@ lookup_slice-final, before the ECO stage):
      - 136, 42, 11, 73
      - 133, 49, 18, 185
 
-The spread has fallen from 85.4 to 39.6 ps, but the window is still 3.1 ps
-over on the late side. What is left comes from the root legs. The global
-route timed the slice's west legs (76 to 125 um from the root, 134 to 157 ps
-of slew) 13 to 16 ps short of the extraction and its east legs 2 to 8 ps
-long, so the registers fall into two groups about 20 ps apart. Legs that
-long need repeaters, or a timing of the tree that sees the coupling of the
-routed wire, and neither has been tried. Mean insertion rises by 13 ps,
-because the global route times the latest leaf later than the placement
-estimate did and every leaf is padded up to it.
+The spread has fallen from 85.4 to 39.6 ps. What is left comes from the root
+legs. The global route timed the slice's west legs (76 to 125 um from the
+root, 134 to 157 ps of slew) 13 to 16 ps short of the extraction and its east
+legs 2 to 8 ps long, so the registers fall into two groups about 20 ps apart.
+Mean insertion rises by 13 ps, because the global route times the latest
+leaf later than the placement estimate did and every leaf is padded up to it.
+
+After the balance, the key builder's tree cells are fixed in place
+(CLOCK_TREE_FIRM). Its vector input strip is crowded, and the hold buffers
+of the tree and routing stages otherwise pushed one spreading buffer's pads
+4 to 9 um off their leaves, which put 63 port registers outside the level's
+port skew limit. The slice's cells are left free, because in one rebuild from
+the same placement its window widened to -26.4 to +36.0 ps with them fixed.
+In the second release 1.2 run both partitions met the window at both
+corners, extracted before the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window about the mean
+     - SS
+     - FF
+   * - lookup_slice (mean 227.7 ps at SS)
+     - -13.3 to +16.4 ps
+     - -16.8 to +18.2 ps
+   * - key_builder (mean 230.8 ps at SS)
+     - -12.6 to +16.1 ps
+     - -18.1 to +17.2 ps
 
 Padding
 ~~~~~~~
@@ -1262,14 +1298,35 @@ follows (clock report, run atcam_top_clock_balance).
      - 462.6 to 475.0 ps
      - 316.9 to 325.8 ps
 
-The flat measurement (``make clock-skew``), which takes the late derated
-arrival at every sink, reads 90.7 ps of skew at SS and 94.1 ps at FF. The
-slices' own window is most of it. Their latest register lies 64 ps after
-their mean, and the key builder's earliest 29 ps (SS) to 32 ps (FF) before
-its own. The key builder's pin stands 0.7 ps beyond the 10 ps that the
-padding aims at, at SS, because its branch extracts 7.9 ps later against
-the slices' pins than the placement estimate times it. The balance does not
-correct for that offset yet.
+On the gathered partition trees of the second release 1.2 run, the flat
+measurement (``make clock-skew``), which takes the late derated arrival at
+every sink, reads as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - skew through the hierarchy, limit 100 ps
+     - 43.7 ps
+     - 41.7 ps
+   * - insertion, earliest to latest, limit 595 ps
+     - 493.3 to 537.0 ps
+     - 340.6 to 382.3 ps
+   * - key builder's mean against the slices' means
+     - +11.4 to +13.0 ps
+     - -0.3 to +0.8 ps
+   * - top's own registers about their mean
+     - -23.1 to +12.5 ps
+     - -8.9 to +8.3 ps
+
+Skew is inside the 80 ps budget at both corners. The key builder's mean
+stands 11 to 13 ps after the slices' at SS, 1 to 3 ps beyond the 10 ps that
+the padding aims at, because its branch extracts later against the slices'
+pins than the placement estimate times it. The balance does not correct for
+that offset yet. At the top, 18 of 811 registers lie more than 20 ps before
+their mean at SS.
 
 Port timing
 -----------

@@ -1,0 +1,198 @@
+Release 1.2, second sign-off run
+================================
+
+We started ``make signoff SIGNOFF_RECORD=--record`` from a clean clone of
+1c421b2, with an empty build folder, at 17:17 UTC on 22 December 2026, eight
+minutes into the session. It ran to its end without a restart in 2 hours 42
+minutes, and built every level of both revisions to GDS. Two levels failed
+sign-off, the own checks failed on four rows, and the top's two sign-off runs
+were never started, because nothing in ``make signoff`` asked for them. The
+run does not sign release 1.2 off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Start
+     - End
+     - Exit
+     - Notes
+   * - lookup_slice-eco
+     - 17:17
+     - 18:11
+     - 0
+     - synthesis to fill 29 minutes, final reports and ECO stage 25 minutes
+   * - key_builder-eco
+     - 17:17
+     - 18:14
+     - 0
+     - synthesis to fill 34 minutes, final reports and ECO stage 23 minutes
+   * - signoff-run-lookup_slice
+     - 18:11
+     - 18:24
+     - 2
+     - SIGNOFF FAIL on slack alone: setup -7.0 ps at SS
+   * - signoff-run-key_builder
+     - 18:14
+     - 18:27
+     - 0
+     - SIGNOFF PASS, 27 checks
+   * - signoff-partitions-revb
+     - 18:14
+     - 18:40
+     - 0
+     -
+   * - signoff-run-lookup_slice_revb
+     - 18:40
+     - 18:57
+     - 2
+     - SIGNOFF FAIL on slack alone: setup -10.5 ps at SS
+   * - signoff-run-key_builder_revb
+     - 18:40
+     - 18:58
+     - 0
+     - SIGNOFF PASS
+   * - signoff-top-base
+     - 18:14
+     - 19:13
+     - 0
+     - 59 minutes, against 1 hour 45 minutes in release 1.1
+   * - atcam_top-revb
+     - 19:13
+     - 19:20
+     - 0
+     -
+   * - signoff-checks
+     - 19:15
+     - 19:38
+     - 2
+     - flat setup inside the slices, IR drop with spread power
+   * - signoff-checks-revb
+     - 19:38
+     - 19:59
+     - 2
+     - the same two, and input hold in shift mode at FF
+   * - signoff-run-atcam_top, signoff-run-atcam_top_revb
+     -
+     -
+     - not run
+     - no target depended on them
+
+Partitions
+----------
+
+The key builder's tree cells were fixed in place after the balance and the
+slice's were left free, as the first run and its rebuild had suggested.
+Both trees met the specification's window at both corners, extracted before
+the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register window about the mean
+     - SS
+     - FF
+   * - lookup_slice (mean 227.7 ps at SS)
+     - -13.3 to +16.4 ps
+     - -16.8 to +18.2 ps
+   * - key_builder (mean 230.8 ps at SS)
+     - -12.6 to +16.1 ps
+     - -18.1 to +17.2 ps
+
+The key builder's new slew step found two nets over 288 ps on the
+extraction, with 60 load pins up to 319.8 ps, and buffered them. Its
+sign-off passed with setup +4.7 ps, hold at FF +17.5 ps and port skew
+inside its limit.
+
+The slice's ECO stage again took setup to 30 ps, and its hold pass at FF
+added 43 buffers. The pass at SS then read -97.1 ps, sized 15 cells up and
+stopped at +1.7 ps on wires that it had not extracted. Extracted, the
+routed slice read -7.0 ps:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.006952 ns (at least 0), u_descriptor_low/u_macro/rd_out[11] to offset_quads7[5]$_SDFF_PN0_/D; 2 of 5453 endpoints miss
+
+   41   37.9   30.5   29.6  528.1 v wire15285/Y (BUFx12f_ASAP7_75t_R)
+    1    0.7   26.3  181.2  709.4 v _30107_/Y (OA211x2_ASAP7_75t_R)
+
+The repeater ``wire15285``, which routing repair put on a descriptor read
+data bit, drives 41 gather inputs across the slice, and its far loads see
+62 ps of extracted wire. Sizing the repeater does not shorten it. A trial of
+the ECO stage on this run's routed slice, with the pass at SS taking setup
+back to 10 ps and a second round of passes, ended at -9.2 ps, because the
+repair again sized ``wire15285`` up (to BUFx16f) and left the wire as it was.
+
+Fix (ac997dc): every net with more than 40 ps of extracted wire to a load, on
+a path under the margin, whose loads do not fit one group of 32 within
+30 um, gets a buffer at each group. The pass at SS takes setup back to 10 ps,
+and a second round of hold passes follows the first. On this run's routed
+slice the ECO stage split ``net15282`` and one other net with four buffers,
+and the slice read setup +14.4 ps at SS and hold +10.0 ps at FF in sign-off
+(SIGNOFF PASS, 29 checks). The key builder, with the same ECO stage, read
+setup +12.0 ps and hold +17.5 ps (SIGNOFF PASS, 29 checks).
+
+Top
+---
+
+The top was built in 59 minutes. On the partitions' views its clock report
+read 40.1 ps of skew through the hierarchy at SS and 38.4 ps at FF, and the
+flat measurement (``make clock-skew``) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - skew through the hierarchy (limit 100 ps, budget 80 ps)
+     - 43.7 ps
+     - 41.7 ps
+   * - insertion, earliest to latest
+     - 493.3 to 537.0 ps
+     - 340.6 to 382.3 ps
+   * - key builder's mean against the slices' means
+     - +11.4 to +13.0 ps
+     - -0.3 to +0.8 ps
+   * - top's own registers about their mean
+     - -23.1 to +12.5 ps (18 of 811 beyond 20 ps)
+     - -8.9 to +8.3 ps
+
+Release 1.1 read 98.6 ps at SS and 132.0 ps at FF.
+
+Own checks
+----------
+
+Four rows failed:
+
+.. code-block:: text
+
+   atcam_top-flat-setup-ss-func     flat setup at SS, func mode: inside WNS -2.4 ps, TNS -9.6 ps, 4 endpoints
+   atcam_top-ir-partitions          IR FAIL VSS: 2.361% (16.53 mV at clock_clk_branch8 (94.6620, 105.0300)), at most 2.0%
+   atcam_top_revb-flat-setup-ss-func  flat setup at SS, func mode: inside WNS -6.0 ps, TNS -35.6 ps, 8 endpoints
+   atcam_top_revb-io-hold-ff-shift  flat hold at FF, shift mode: port WNS -3.9 ps, TNS -3.9 ps, 1 endpoints
+
+- The flat setup misses are the slices' own (above).
+- The VSS drop sat on one M1 rail. All 95 nodes over 5 mV lie on the rail at
+  y = 105.03 um, the first row of the spine, between x = 91 and 103 um,
+  under a cluster of clock buffers (``clock_clk_branch8``, pads 112 and 114).
+  The top grid's M5 straps over the slices ended at y = 105.547 um for VSS,
+  because the partitions' 1 um halo kept them off the rail 0.08 um above the
+  halo's edge, so that rail, and the one of the spine's last row, reached
+  the grid only in the channels. VDD read 0.650%. Fix (7783350): the halo
+  is 0.5 um above and below a partition, and the rebuilt floorplan's VSS
+  straps run from y = 105.007 to 114.773 um.
+- In revision B the key builder's new sideband register missed hold at FF
+  in shift mode by 3.9 ps, from ``lfv_sideband``. The other vector inputs
+  took their hold buffers at the tree stage's 20 ps margin, and the sideband
+  only the late change's passes at 10 ps in func mode. Fix (a3de5d3): one
+  more buffer on its way in.
+- Flat hold across the levels at FF read +2.3 ps, from the key builder's
+  ``key_data[89]`` into the top's ``bus_data[89]``, against +6.9 ps in
+  release 1.1. The top's hold passes aimed at 10 ps on the partitions'
+  views, which read this path 11 ps later than the flat timing. Fix
+  (0c100f1): the top's passes aim at 18 ps.
+
+The top's sign-off runs had dropped out of ``make signoff`` when the checks
+were made to read the top's extraction from a run of their own. They are
+stages of it again (34f50ca).
