@@ -239,3 +239,13 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - 0 judged (key builder)
      - key builder port skew 56.7 ps, slew 0.365 ns at 20 pins
      - 5b02247
+   * - `signoff_release_1_2_second <signoff_release_1_2_second.rst>`_
+     - every level, both revisions
+     - make signoff ended, 2 h 42 min; sign-off FAIL (slice, both revisions); top's runs not started
+     - -7.0 (slice), +4.7 (key builder), +45.1 (top, flow)
+     - -7.7 (slice)
+     - +10.1 at FF (slice), +17.5 at FF (key builder), +13.6 at FF (top, flow)
+     - 0
+     - 0 judged (partitions)
+     - flat skew 43.7 ps at SS, 41.7 ps at FF; spread IR VSS 2.36%
+     - 1c421b2

@@ -73,7 +73,5 @@ after the balance and the net was routed around the strip. The key builder
 failed port skew there. The tree's cells are now fixed in place after the
 balance.
 
-The histograms below are from the rebuild in that record, one panel per
-partition and corner, with the window of 20 ps about the mean in red.
-
-.. image:: partition_clock_arrivals.png
+The histograms of the partitions' register clock arrival are now drawn
+from a later build, in run signoff_release_1_2_second.

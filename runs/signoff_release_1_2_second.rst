@@ -99,6 +99,14 @@ the ECO stage:
      - -12.6 to +16.1 ps
      - -18.1 to +17.2 ps
 
+After the ECO stage of the build that followed the fixes below (commit
+34f50ca, on this run's routed partitions), the windows read -13.8 to +16.6
+ps (SS) and -17.0 to +17.8 ps (FF) in the slice, and -12.6 to +16.2 ps and
+-18.2 to +17.2 ps in the key builder. One panel per partition and corner,
+with the window of 20 ps about the mean in red:
+
+.. image:: partition_clock_arrivals.png
+
 The key builder's new slew step found two nets over 288 ps on the
 extraction, with 60 load pins up to 319.8 ps, and buffered them. Its
 sign-off passed with setup +4.7 ps, hold at FF +17.5 ps and port skew
@@ -196,3 +204,27 @@ Four rows failed:
 The top's sign-off runs had dropped out of ``make signoff`` when the checks
 were made to read the top's extraction from a run of their own. They are
 stages of it again (34f50ca).
+
+Top sign-off, run by hand
+-------------------------
+
+We ran ``signoff run signoff/atcam_top.toml -j 4`` on the run's finished top
+afterwards, from the same clone. It failed on three items and passed 26,
+drc included (194 of 968 windows, 3,222 s):
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 543 s
+           fail drop/VSS: 2.3494 % (at most 2), 16.4 mV at clock_clk_branch8 (94.662, 105.03)
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail lookup_slice: .../signoff/lookup_slice/report.json says FAIL
+   FAIL  record       16 of 18 items passed, 0 s
+           fail cell_area_um2: 1200.9, recorded as 1164.1 (within 23.3)
+           fail setup_slack_ns: 0.045046, recorded as 0.010956 (within 0.0178)
+
+The command's own model put the VSS drop on the same rail as the spread
+check. VDD passed at 1.48%, at the centre node of u_slice1, as on the trial
+top of run atcam_top_grid, so the new grid carries a slice's whole power
+drawn at its centre. The record item compares with release
+1.1's figures, and a run with ``SIGNOFF_RECORD=--record`` writes the new
+ones instead. Setup in the top read +45.0 ps and hold +13.6 ps.
