@@ -121,6 +121,10 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report_pre.tcl
 # Clock leaves whose worst sink is over 55 ps at TT get a twin driver.
 export ECO_CLOCK_SLEW   = 55
 export ECO_REPAIR_SLEW  = 1
+# Nets over 288 ps of slew on the extraction get a buffer at their loads, or
+# halfway along when the loads lie together far from the driver. A BUFx2
+# repeater drove another 173 um along the south edge and read 338 ps there.
+export ECO_SPLIT_SLEW   = 1
 export ECO_REPAIR_HOLD  = 0
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 0

@@ -48,7 +48,12 @@ proc extracted_slew_nets {} {
   if {![info exists ::env(ECO_SPLIT_SLEW)] || !$::env(ECO_SPLIT_SLEW)} {
     return {}
   }
+  # Partition and SRAM pins are left out. Their views set no slew limit, and
+  # at the top 222 of 223 nets found were partition inputs.
   foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew > $::extracted_slew_limit} {
       set net [get_nets -of_objects $pin]
@@ -72,10 +77,35 @@ proc free_split_names {prefix} {
   }
 }
 
+# Loads that fit one group far from their driver get the buffer halfway
+# along instead, since a buffer beside them would leave the long wire as it
+# was. At the top one repeater read 338 ps at the end of such a net.
 proc split_slow_nets {nets prefix} {
   free_split_names $prefix
   foreach net $nets {
-    split_net $net BUFx4_ASAP7_75t_R $prefix
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      lappend loads [list $pin [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength [split_loads $loads]] > 1 || [llength $driver] != 1} {
+      split_net $net BUFx4_ASAP7_75t_R $prefix
+      continue
+    }
+    set box [[sta::sta_to_db_pin $driver] getBBox]
+    set driver_x [ord::dbu_to_microns [$box xCenter]]
+    set driver_y [ord::dbu_to_microns [$box yCenter]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 30} {
+      split_net $net BUFx4_ASAP7_75t_R $prefix
+      continue
+    }
+    incr ::split_buffers
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins [lmap load $loads {lindex $load 0}] \
+      -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
+      -buffer_name ${prefix}_$::split_buffers -net_name ${prefix}_net_$::split_buffers
   }
 }
 

@@ -10,39 +10,56 @@ builder partition, four lookup slice partitions and a top, with 33 SRAM macros.
 
 ![atcam_top routed](runs/atcam_top_route.png)
 
-*The routed top of release 1.1 with both partitions merged (run
-signoff_release_1_1): the key builder in the west column over the top's SW
-region, the four slices around the horizontal spine, M2 to M7 shown.*
+*The routed top at commit 34f50ca with both partitions merged: the key builder
+in the west column over the top's SW region, the four slices around the
+horizontal spine, M2 to M7 shown.*
 
 ## Status
 
 Release 1.1 is commit 364fb72, the compact outline, and is the last release
-run: both revisions' partitions SIGNOFF PASS, and the top SIGNOFF OPEN on its
-ir 'tool:' rows alone (runs/signoff_release_1_1.rst, 6 hours 54 minutes for
-`make signoff`). Release 1.0, at 482.760 x 241.380 um, is commit 2d67e2d
-(runs/signoff_release.rst). RTL is frozen at 1a2ecc4 (specification, RTL
-freeze), and the two late changes are made as revision B by scripts on the
-routed revision A databases (specification, Late changes (revision B)).
+that one `make signoff` has signed off: both revisions' partitions SIGNOFF
+PASS, and the top SIGNOFF OPEN on its ir 'tool:' rows alone
+(runs/signoff_release_1_1.rst). Release 1.0, at 482.760 x 241.380 um, is
+commit 2d67e2d. RTL is frozen at 1a2ecc4 (specification, RTL freeze), and the
+two late changes are made as revision B by scripts on the routed revision A
+databases (specification, Late changes (revision B)).
 
-This commit prepares release 1.2, which changes no function, RTL, latency,
-partition area or pin edge. Its first `make signoff` from a clean checkout
-stopped in the partitions (run signoff_release_1_2_first), and it has not
-been run again. Each change was built and measured on its own, on release
-1.1's databases, as the runs below name:
+Release 1.2 changes no function, RTL, latency, partition area or pin edge,
+and is not yet signed off by one `make signoff`. Its second run, from a clean
+clone of 1c421b2, ran through every level of both revisions in 2 hours 42
+minutes without a restart (run signoff_release_1_2_second). The slice failed
+sign-off on setup (-7.0 ps), the top's spread IR check read 2.36% on one VSS
+rail, a revision B input missed hold in shift mode by 3.9 ps, and the top's
+sign-off runs were not part of `make signoff`. Each of these is fixed.
 
-| Figure | Release 1.1 (364fb72) | This commit, trial builds |
+The figures below come from a build of those fixes at commit 34f50ca, made
+stage by stage in one build folder from the second run's routed partitions
+and not by one `make signoff`. In that build both partitions of revision A
+and the top's ir, clocks, slack, drc and lvs items pass sign-off. The top
+fails on the slew of one pin (wire7406/A, 0.339 ns against 0.32 ns), a
+173 um net along the south edge that the ECO stage's slew repair cannot see,
+and on its record item, which compares with release 1.1's figures and which
+`SIGNOFF_RECORD=--record` renews. The top now splits such nets as well,
+and that step has been tried only as an extra hold pass at SS on this
+build (below).
+
+| Figure | Release 1.1 (364fb72) | Release 1.2 fixes (34f50ca), staged build |
 |---|---|---|
-| Top ir item in sign-off (limit 2.0%) | 3.60% VDD, 3.81% VSS, 'tool:' rows | 1.48% VDD, 1.50% VSS, rows gone (atcam_top_grid) |
-| Top IR drop, power spread over the pins | 1.155% VDD, 0.955% VSS | 0.447% VDD, 0.543% VSS (atcam_top_grid) |
-| Skew through the hierarchy, SS and FF (limit 100 ps) | 98.6 ps, 132.0 ps | 90.7 ps, 94.1 ps on release 1.1's partitions (atcam_top_clock_balance) |
-| Key builder pin against its target, SS and FF | -6.7 ps, -33.9 ps | +10.7 ps, +3.1 ps (atcam_top_clock_balance) |
-| Slice register window about its mean at SS, FF (flow's clock report) | -21.2 to +64.2 ps, -21.0 to +64.2 ps | -16.6 to +23.0 ps, -17.4 to +24.0 ps (lookup_slice_clock_tree) |
-| Key builder register window about its mean at SS, FF | -28.9 to +27.5 ps, -32.1 to +30.0 ps | -16.8 to +17.6 ps, -19.8 to +16.9 ps (lookup_slice_clock_tree) |
-| Latest sink, east output registers (limits 595, 500 ps) | 575.6 ps, 488.2 ps | 571.1 ps, 475.0 ps (atcam_top_clock_balance) |
-| Slice setup at SS, hold at SS and FF | +8.7, +20.0, +9.2 ps | +13.3, +27.4 (flow), +9.8 ps; SIGNOFF PASS, 29 checks (lookup_slice_clock_tree) |
-| Slice wire | 281,178 um | 281,000 um, unchanged (lookup_slice_clock_tree) |
-| Power on the workload | 177.98 mW | not run |
-| `make signoff` | 6 h 54 min | first run stopped after 1 h 9 min in the partitions (signoff_release_1_2_first); the slice reached fill in 25 minutes against 51 |
+| Skew through the hierarchy, SS and FF (limit 100 ps, budget 80 ps) | 98.6 ps, 132.0 ps | 42.4 ps, 44.1 ps |
+| Slice register window about its mean, SS and FF (limit 20 ps) | -21.2 to +64.2 ps, -21.0 to +64.2 ps | -13.8 to +16.6 ps, -17.0 to +17.8 ps |
+| Key builder register window about its mean, SS and FF | -28.9 to +27.5 ps, -32.1 to +30.0 ps | -12.6 to +16.2 ps, -18.2 to +17.2 ps |
+| Key builder's mean against the slices', SS and FF | -6.7 ps, -33.9 ps (pin against target) | +9.6 to +10.1 ps, -2.4 to -1.5 ps |
+| Insertion at SS, latest sink (limit 595 ps); east output registers (500 ps) | 575.6 ps; 488.2 ps | 536.0 ps; 480.3 ps |
+| Top ir item in sign-off (limit 2.0%) | 3.60% VDD, 3.81% VSS, 'tool:' rows | 1.48% VDD, 1.50% VSS, PASS |
+| Top IR drop, power spread over the pins | 1.155% VDD, 0.955% VSS | 0.630% VDD, 0.519% VSS |
+| Slice setup at SS, hold at SS and FF (sign-off) | +8.7, +20.0, +9.2 ps | +14.4, +23.2 (flow), +10.0 ps |
+| Key builder setup at SS, hold at FF (sign-off) | +15.1, +7.8 ps | +12.0, +17.5 ps |
+| Top setup at SS, hold at FF (sign-off, estimates) | +11.0, +16.1 ps | +34.4, +13.7 ps |
+| Flat setup at SS, inside, across, at the ports | +11.0, +165.9, +10.6 ps | +14.4, +97.7, +56.1 ps |
+| Flat hold at FF, inside, across, at the ports | +9.2, +6.9 ps, met | +10.0, +13.1, +16.3 ps |
+| Slice wire | 281,178 um | 283,290 um |
+| Power on the workload | 177.98 mW | 180.21 mW |
+| `make signoff` | 6 h 54 min | 2 h 42 min in the second run, without the top's sign-off runs |
 
 What changed for release 1.2:
 - **Top grid** (specification, Power grid and IR drop; run atcam_top_grid).
@@ -50,21 +67,29 @@ What changed for release 1.2:
   M6 pins to the nearest M7 strap, the rest in the M8 and M9 mesh and at the
   bump. M7 now stands every 2.7 um (global routing used 0.86% of its
   tracks), M8 and M9 straps are 2.0 um wide, and each bump joins both
-  straps of its rail under the pad. Sign-off's drc rules pass on it.
-- **Partition clock trees** (specification, Clock tree; run
-  lookup_slice_clock_tree). Leaves gather about two centres within 30 um of
-  their spreading buffer, and leaves are balanced on a global route.
+  straps of its rail under the pad. The partitions' grid halo is 0.5 um
+  above and below, so that the M5 straps reach the rails of the spine's
+  first and last rows (run signoff_release_1_2_second).
+- **Partition clock trees** (specification, Clock tree; runs
+  lookup_slice_clock_tree, signoff_release_1_2_second). Leaves gather about
+  two centres within 30 um of their spreading buffer, leaves are balanced on
+  a global route, and the key builder's tree cells are fixed in place after
+  the balance.
 - **Top clock balance** (run atcam_top_clock_balance). The trunk turns under
   the key builder, which is tapped in the channel, and each balance point
   mixes two pad sizes for SS and FF and trims its last pad.
 - **Skew check** at FF as well as SS, with each level's window about its
   mean, seen to fail on release 1.1's outputs (132.0 ps at FF).
-- **Scan chains** end at whichever end lies nearer their scan_out pin,
-  because the trial top missed -29.1 ps on a slice chain that ended 108 um
-  from its pin.
+- **ECO stage** (specification, Inside a slice). A second round of hold
+  passes, setup taken back to 10 ps at SS, and nets split where their
+  extracted wire or slew is beyond what the resizer's estimate sees. The
+  top's hold passes aim at 18 ps, since flat hold across the key builder's
+  outputs read 11 ps less than the views.
+- **Scan chains** end at whichever end lies nearer their scan_out pin. The
+  top built on them meets output setup at +34.4 ps (scan_out[16]).
 - **Run time.** The own checks read the top's extraction from a run of their
-  own instead of waiting for its whole sign-off run, the top's sign-off runs
-  take eight tools for their drc windows, and five stages run at once.
+  own, the top's sign-off runs take eight tools for their drc windows and
+  run beside the checks, and five stages run at once.
 - **Slice wire** (run lookup_slice_wire): the extra 62 mm lies on the key word
   broadcast and the bus pins, because the gather regions pull key word flops
   away from the pins. Six region trials all read more wire at global route,
@@ -124,38 +149,24 @@ Closed:
 Open:
 - Release 1.2's own `make signoff` from a clean checkout, which is the only
   run that can sign the changes above off together. Until then the verdicts
-  and the targets table below are release 1.1's. Its first run, from
-  5b02247, stopped in the partitions after 1 h 9 min (run
-  signoff_release_1_2_first). The slice's ECO stage stopped in its hold pass
-  at SS on a legalization that held resized cells locked, which is fixed.
-  The key builder failed sign-off on port skew (56.7 ps against 44.4 ps),
-  from a spreading buffer whose pads moved and whose net detoured in the
-  crowded west strip, and on slew at 20 pins of one detoured net (0.365 ns
-  against 0.32 ns). The tree's cells are now fixed after the balance. In one
-  rebuild the key builder's window came to -12.2 to +16.4 ps, but the
-  slice's widened to -26.4 to +36.0 ps, and its ECO stage stopped on a
-  resizer error (RSZ-0074). The detoured slew net has no fix yet.
-- Skew through the hierarchy was measured with the new top tree only on
-  release 1.1's partitions (90.7 ps at SS, 94.1 ps at FF), and with the new
-  partition trees only inside each partition. The specification's own
-  budget of 80 ps at SS is not reached, and revision B's FF figure stands at
-  release 1.1's 132.0 ps in signoff/pending, since its top was not rebuilt.
-- The slice's registers lie -16.6 to +23.0 ps about their mean at SS, 3 ps
-  outside the specification's 20 ps, and the key builder's pin landed
-  +10.7 ps of its target at SS against the 10 ps aim
-  (runs lookup_slice_clock_tree, atcam_top_clock_balance).
-- Thin margins. In release 1.1: slice setup +8.7 ps at SS and hold +9.2 ps
-  at FF, key builder hold +7.8 ps at FF, flat hold at FF +9.2 ps inside the
-  levels and +6.9 ps from the key builder into the top. With the new trees
-  the slice reads +13.3 ps setup and +9.8 ps FF hold in sign-off, and the
-  key builder +9.3 ps setup at SS in the flow's own timing (+15.1 ps in
-  release 1.1), thinner, with its FF hold +13.5 ps. The flat hold across
-  the new levels is not measured.
+  and the targets table below are release 1.1's. Its first run (5b02247)
+  stopped in the partitions (run signoff_release_1_2_first), and its second
+  (1c421b2) ended with the misses that commits ac997dc to 34f50ca fix (run
+  signoff_release_1_2_second). The top's electrical item failed on one pin
+  in the staged build of those fixes, and the split of such nets at the top
+  has not yet been through a whole ECO stage.
+- Revision B was built at 34f50ca as well, but its sign-off and own checks
+  are not read here, and signoff/pending still holds release 1.1's
+  revision B FF skew (132.0 ps), which only a revision B clock-skew run
+  clears.
+- The key builder's mean stands +9.6 to +10.1 ps after the slices' at SS,
+  at the edge of the 10 ps aim, because its branch extracts later than the
+  placement estimate times it and the balance does not correct for that.
+  18 of the top's 811 registers lay more than 20 ps before their mean at SS
+  in the second run, and 6 in the staged build.
+- Key builder setup at SS is +12.0 ps against release 1.1's +15.1 ps.
 - The slice's extra 62 mm of wire since release 1.0 is traced but not
   recovered (run lookup_slice_wire).
-- The trial top with the new grid missed setup by 29.1 ps at scan_out[17],
-  on a slice chain that ended 108 um from its pin. The chains' new direction
-  answers it, but no top has been built on partitions stitched that way.
 - The DRC deck runs on a sample of each level's windows (194 of 968 at the
   top), and markers in rules that stock blocks also break are not judged.
 - Cell counts stay above the plan's estimates, as derived in the
