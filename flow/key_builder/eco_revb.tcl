@@ -59,12 +59,18 @@ proc true_output {flop name} {
   return $net
 }
 
-# One buffer more on the way in. The other vector inputs took their hold
+# Four delay buffers on the way in. The other vector inputs took their hold
 # buffers at the tree stage's 20 ps margin, and the sideband only the late
-# change's passes at 10 ps in func mode. Across the top, in shift mode at FF,
-# it then missed hold by 3.9 ps.
-set delayed_net [eco_new_net eco_sideband_delayed]
-eco_cell eco_sideband_delay BUFx2_ASAP7_75t_R $buffer [list A $sideband_net Y $delayed_net]
+# change's passes at 10 ps in func mode, which across the top, in shift mode
+# at FF, read 14 ps less. With three hold buffers from the passes it missed
+# by 3.9 ps there, and with one delay buffer, which took the place of one of
+# them, by 0.7 ps.
+set delayed_net $sideband_net
+foreach stage {1 2 3 4} {
+  set input_net $delayed_net
+  set delayed_net [eco_new_net eco_sideband_delayed$stage]
+  eco_cell eco_sideband_delay$stage BUFx2_ASAP7_75t_R $buffer [list A $input_net Y $delayed_net]
+}
 
 lassign [$buffer getLocation] x y
 set input_sideband [sideband_stage {input_sideband$_DFF_P_} \
