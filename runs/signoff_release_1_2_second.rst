@@ -228,3 +228,57 @@ top of run atcam_top_grid, so the new grid carries a slice's whole power
 drawn at its centre. The record item compares with release
 1.1's figures, and a run with ``SIGNOFF_RECORD=--record`` writes the new
 ones instead. Setup in the top read +45.0 ps and hold +13.6 ps.
+
+Build of the fixes
+------------------
+
+The fixes were then built in one build folder, stage by stage and not by one
+``make signoff``: the partitions' ECO stages from this run's routed
+partitions, then the top from synthesis, revision B, the sign-off runs and
+the own checks.
+
+- Both partitions of revision A: SIGNOFF PASS, 29 checks each (slice setup
+  +14.4 ps, hold at FF +10.0 ps; key builder +12.0 ps and +17.5 ps).
+- Revision B partitions: every item passes except record, which compares
+  the late change's cell count with release 1.1's (slice 27 against 30, key
+  builder 14 against 26) and which ``SIGNOFF_RECORD=--record`` renews. The
+  key builder's 14 cells include the four delay buffers.
+- The top's own checks on revision A all pass: flat setup at SS +14.4 ps
+  inside, +97.7 ps across and +56.1 ps at the ports; flat hold at FF
+  +10.0 ps inside, +13.1 ps across and +16.3 ps at the ports; skew 42.4 ps
+  at SS and 44.1 ps at FF; spread IR drop 0.630% VDD and 0.519% VSS; scan
+  shift and four-state reset.
+- The top's sign-off passed ir (1.48% VDD, 1.50% VSS), clocks, slack, drc,
+  lvs and 23 other items. It failed electrical on one pin, ``wire7406/A`` at
+  0.339 ns, at the end of a BUFx2 repeater's 173 um net along the south edge
+  that carries scan_out[16], and record.
+- Revision B's top failed electrical on the same net (``wire7412/A``,
+  0.339 ns), and output setup by 10.5 ps at scan_out[16], after its own hold
+  pass at SS repaired slew by estimate along that chain again.
+- Revision B's flat hold in shift mode at FF still missed, by 0.7 ps, with
+  one delay buffer on the sideband, since the hold passes then added one
+  hold buffer fewer. The key builder now takes four (6f33c49).
+
+The top's ECO stage now also splits nets over 288 ps of extracted slew,
+with the buffer halfway along when the loads lie together far from their
+driver, and leaves partition and SRAM pins out of the search. A first
+trial without that exclusion, as one more hold pass at SS on the finished
+top, buffered ``wire7406``'s net halfway and cleared it, but also split 222
+partition input nets, whose views set no slew limit, and three of those new
+buffers read up to 0.565 ns.
+
+With the exclusion, the top was built again from its routed database through
+the whole ECO stage (finish, ECO stage, ``signoff run --only
+electrical,slack,clocks``). The ECO stage's first step buffered the nets
+over 288 ps, the hold pass at SS found none left, and the three items
+passed:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 66 s
+   PASS  electrical   13 of 13 items passed, 66 s
+   PASS  clocks       16 of 16 items passed, 114 s
+   figures: period_ns=0.88889 setup_slack_ns=0.069534 hold_slack_ns=0.018133
+
+The other items of the top, and revision B's top, were not run again on
+this database.

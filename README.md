@@ -39,9 +39,10 @@ and the top's ir, clocks, slack, drc and lvs items pass sign-off. The top
 fails on the slew of one pin (wire7406/A, 0.339 ns against 0.32 ns), a
 173 um net along the south edge that the ECO stage's slew repair cannot see,
 and on its record item, which compares with release 1.1's figures and which
-`SIGNOFF_RECORD=--record` renews. The top now splits such nets as well,
-and that step has been tried only as an extra hold pass at SS on this
-build (below).
+`SIGNOFF_RECORD=--record` renews. The top's ECO stage now splits such nets as
+well. Built again through that ECO stage, the top passed electrical, slack
+(setup +69.5 ps, hold +18.1 ps) and clocks, and its other items were not run
+again.
 
 | Figure | Release 1.1 (364fb72) | Release 1.2 fixes (34f50ca), staged build |
 |---|---|---|
@@ -152,13 +153,13 @@ Open:
   and the targets table below are release 1.1's. Its first run (5b02247)
   stopped in the partitions (run signoff_release_1_2_first), and its second
   (1c421b2) ended with the misses that commits ac997dc to 34f50ca fix (run
-  signoff_release_1_2_second). The top's electrical item failed on one pin
-  in the staged build of those fixes, and the split of such nets at the top
-  has not yet been through a whole ECO stage.
-- Revision B was built at 34f50ca as well, but its sign-off and own checks
-  are not read here, and signoff/pending still holds release 1.1's
-  revision B FF skew (132.0 ps), which only a revision B clock-skew run
-  clears.
+  signoff_release_1_2_second). The top rebuilt with the last fix was run
+  through three sign-off items only.
+- Revision B's top, in the staged build before the last fix, failed
+  electrical on the same south-edge net and output setup at scan_out[16] by
+  10.5 ps, and its flat hold in shift mode at FF missed by 0.7 ps with one
+  delay buffer on the sideband (now four). Its FF skew passes (the pending
+  row of release 1.1 is cleared).
 - The key builder's mean stands +9.6 to +10.1 ps after the slices' at SS,
   at the edge of the 10 ps aim, because its branch extracts later than the
   placement estimate times it and the balance does not correct for that.
