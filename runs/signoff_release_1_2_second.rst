@@ -280,5 +280,6 @@ passed:
    PASS  clocks       16 of 16 items passed, 114 s
    figures: period_ns=0.88889 setup_slack_ns=0.069534 hold_slack_ns=0.018133
 
-The other items of the top, and revision B's top, were not run again on
-this database.
+Revision B's top, made again from that database with the key builder's
+four delay buffers, passed the same three items with the same figures. The
+other items of both tops were not run again.
