@@ -282,4 +282,7 @@ passed:
 
 Revision B's top, made again from that database with the key builder's
 four delay buffers, passed the same three items with the same figures. The
-other items of both tops were not run again.
+own checks of revision A all passed again on the rebuilt top (flat setup at
+the ports +88.5 ps, hold at FF +10.0 ps inside and +13.1 ps across, skew
+42.4 ps at SS and 44.3 ps at FF, spread IR drop 0.630% and 0.519%). The
+other sign-off items of both tops were not run again.
