@@ -285,4 +285,6 @@ four delay buffers, passed the same three items with the same figures. The
 own checks of revision A all passed again on the rebuilt top (flat setup at
 the ports +88.5 ps, hold at FF +10.0 ps inside and +13.1 ps across, skew
 42.4 ps at SS and 44.3 ps at FF, spread IR drop 0.630% and 0.519%). The
-other sign-off items of both tops were not run again.
+other sign-off items of both tops were not run again. Revision B's flat
+timing on the rebuilt top met in every mode and corner, with the vector
+inputs' hold in shift mode at FF at +10.8 ps, and signoff/pending is empty.

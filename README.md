@@ -159,8 +159,8 @@ Open:
   electrical on the same south-edge net and output setup at scan_out[16] by
   10.5 ps, and its flat hold in shift mode at FF missed by 0.7 ps with one
   delay buffer on the sideband (now four). Rebuilt after the fix, it passed
-  electrical, slack and clocks. Its FF skew passes (the pending row of
-  release 1.1 is cleared).
+  electrical, slack and clocks, its flat hold at the vector inputs read
+  +10.8 ps, and its FF skew passes, so signoff/pending is empty.
 - The key builder's mean stands +9.6 to +10.1 ps after the slices' at SS,
   at the edge of the 10 ps aim, because its branch extracts later than the
   placement estimate times it and the balance does not correct for that.
