@@ -249,3 +249,13 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - 0 judged (partitions)
      - flat skew 43.7 ps at SS, 41.7 ps at FF; spread IR VSS 2.36%
      - 1c421b2
+   * - `signoff_release_1_2 <signoff_release_1_2.rst>`_
+     - every level, both revisions
+     - make signoff ended, 2 h 45 min; SIGNOFF PASS on all six configurations; own checks pass
+     - +14.4 (slice), +12.0 (key builder), +69.5 (top, estimate)
+     - 0
+     - +10.0 at FF (slice), +17.5 at FF (key builder), +18.1 at FF (top, estimate); flat +10.0 inside, +13.1 across
+     - 0
+     - 0 judged
+     - flat skew 42.4 ps at SS, 44.3 ps at FF; top ir 1.48% VDD, 1.50% VSS in sign-off; slice wire 283,290 um
+     - e751ba2
