@@ -75,30 +75,29 @@ Clocks
      - clk, south edge, SW corner
      - 888.9 ps (1.125 GHz)
      - 10 ns
-     - 477.0 to 575.6 ps, mean 512.0 ps
+     - 493.6 to 536.0 ps, mean 510.6 ps
    * - ring_clk
      - ring_clk, beside clk
      - 5 ns (200 MHz), asynchronous to clk
      - 10 ns
-     - 524.7 to 531.3 ps
+     - 521.9 to 528.9 ps
 
 The specification's limits are 595 ps of insertion and 100 ps of skew,
 counted from the clk pin to every register and SRAM clock pin through the
-hierarchy, and are judged at SS and at FF. The skew of clk is 98.6 ps at SS
-and 132.0 ps at FF, over the limit there (Open items). Insertion and skew
-come from the flat measurement over every level's own netlist and
-extraction (``make clock-skew``, run signoff_release_1_1, and run
-atcam_top_clock_balance for FF).
+hierarchy, and are judged at SS and at FF. The skew of clk is 42.4 ps at SS
+and 44.3 ps at FF. Insertion and skew come from the flat measurement over
+every level's own netlist and extraction (``make clock-skew``, run
+signoff_release_1_2).
 
 The block has its own clock trees from its two pins, and the chip must not
 add a tree inside the outline. Two arrivals matter to the neighbors.
 
-- The east output registers are clocked at 467.1 to 488.2 ps at SS, below the
+- The east output registers are clocked at 465.1 to 480.3 ps at SS, below the
   500 ps on which the result budget rests.
 - The key builder's leaves, which hold the vector input registers, lie at
-  446.2 to 499.7 ps at SS (mean 473.5 ps).
+  473.6 to 500.1 ps at SS (mean 484.8 ps).
 
-Both figures are from the top's clock report in run signoff_release_1_1.
+Both figures are from the top's clock report in run signoff_release_1_2.
 
 Port timing
 -----------
@@ -162,21 +161,18 @@ neighbors' clocks therefore comes out of the hold margins below.
      - Result
      - Run
    * - setup at SS, worst port
-     - +42.6 ps (scan_out[13] from u_slice2), against the partitions' views
-     - signoff_release_1_1, sign-off
-   * - output hold at SS, res_*
-     - +40.4 ps (res_valid[1])
-     - signoff_release_1_1, sign-off
-   * - output hold at FF, ring_out_*
-     - +30.8 ps (ring_out_data[1])
-     - signoff_release_1_1, sign-off
-   * - port skew at the output registers
-     - 32.7 ps, 44.4 ps allowed
-     - signoff_release_1_1, sign-off
+     - +73.5 ps (scan_out[16] from u_slice3), against the partitions' views
+     - signoff_release_1_2, sign-off
+   * - output hold at SS, FF
+     - +38.7 ps, +28.2 ps (res_pointer[61])
+     - signoff_release_1_2, sign-off
+   * - port skew at the output registers, SS and FF
+     - 22.1 ps and 6.5 ps, 44.4 ps allowed
+     - signoff_release_1_2, sign-off
    * - flat timing at the ports, func
-     - setup +10.6 ps at SS (scan outputs), setup from scan_in untimed in
-       func mode; hold +34.1 ps at SS and +16.1 ps at FF
-     - signoff_release_1_1, own checks
+     - setup +88.5 ps at SS (scan outputs), setup from scan_in untimed in
+       func mode; hold +38.7 ps at SS and +16.3 ps at FF
+     - signoff_release_1_2, own checks
 
 The reset inputs are bounded to one clk period (888.89 ps) from the pin to
 their synchronizers, without a hold check. Inside the block, the clock
@@ -195,12 +191,12 @@ The block has one voltage domain with one supply and one ground net.
      - Pins
      - Partition pins inside the block
    * - VDD
-     - M9 straps, 1.6 um wide on a 21.6 um pitch, each 3.2 um east of a VSS
+     - M9 straps, 2.0 um wide on a 7.2 um pitch, each 3.6 um east of a VSS
        strap
-     - M6 straps of each partition, joined by the top's M7 straps on a 10.8 um
+     - M6 straps of each partition, joined by the top's M7 straps on a 2.7 um
        pitch
    * - VSS
-     - M9 straps, 1.6 um wide on a 21.6 um pitch, the first 4.0 um from the
+     - M9 straps, 2.0 um wide on a 7.2 um pitch, the first 4.0 um from the
        west edge
      - as VDD
 
@@ -224,23 +220,23 @@ outside the 3%.
      - Run
    * - lookup_slice (each of four)
      - 1.0%
-     - 0.77%
+     - 0.78%
      - 42.2 mW
-     - signoff_release_1_1
+     - signoff_release_1_2
    * - key_builder
      - 1.0%
-     - 0.37%
-     - 7.12 mW
-     - signoff_release_1_1
+     - 0.34%
+     - 7.19 mW
+     - signoff_release_1_2
    * - atcam_top, whole block
      - 2.0%
-     - 1.155% VDD, 0.955% VSS
-     - 177.98 mW
-     - signoff_release_1_1
+     - 1.48% VDD, 1.50% VSS
+     - 180.21 mW
+     - signoff_release_1_2
 
-The top's figures draw each partition's power from that partition's own run,
-spread over its supply pins (``make ir-partitions``). The sign-off command's
-own reading is 3.60% and 3.81% (below, Open items).
+The top's sign-off figures draw each partition's whole power at one node at
+its centre. With each partition's power spread over its supply pins, the
+project's own check (``make ir-partitions``) reads 0.630% and 0.519%.
 
 Resets
 ------
@@ -289,7 +285,7 @@ ignored. Capture runs with scan_en at 0 on the test clocks. Shift is timed at
 A chain stays inside one level and one clock domain and holds at most 1,000
 flops, and the longest holds 555. Every chain was flushed at 100 MHz in the
 shift simulation of the final netlists (``make scan-shift``, run
-signoff_release_1_1). SDFH flops have only a QN output, so each flop inverts, and
+signoff_release_1_2). SDFH flops have only a QN output, so each flop inverts, and
 whether a chain returns its data inverted depends on its length and on any
 inverter on its path. ``make scan-shift`` prints both for every chain from its
 trace of the final netlists. The synchronizer and reset synchronizer stages
@@ -322,8 +318,10 @@ Revision B is made by scripts on the routed revision A databases of the
 lookup slice and the key builder (specification, Late changes). The slice
 gains one inverter and 26 AND2 gates and no flop. The key builder gains two
 scan flops, one in each of two of its chains, with a port buffer on
-lfv_sideband, two inverters, a NAND2 and four AND2 gates. The hold passes that
-follow each script add their own buffers. The top's own logic is the same in
+lfv_sideband followed by four BUFx2 delay buffers, two inverters, a NAND2
+and four AND2 gates. The delay buffers keep the sideband's hold across the
+top in shift mode at FF, which the late change's own hold passes do not
+see. The hold passes that follow each script add their own buffers. The top's own logic is the same in
 both revisions, and its revision B holds the revision B partitions and runs
 its hold passes again against their views.
 
@@ -337,11 +335,13 @@ not.
   lfv_sideband must be 0 except on a non-first fragment. Software sets bit 224
   over the ring (review R6).
 
-Revision B's port timing, clock arrivals and IR drop equal revision A's in
-the tables above (run signoff_release_1_1). What differs is the partitions'
-hold at FF (key builder +10.0 ps against +7.8 ps, slice +10.0 ps against
-+9.2 ps), flat hold at FF inside the levels (+10.0 ps against +9.2 ps), and
-the power on the workload (177.83 mW against 177.98 mW).
+Revision B's clock arrivals and the partitions' hold at FF equal revision
+A's in the tables above, and its IR drop is within 0.01 points of them (run
+signoff_release_1_2). What differs is setup at SS (slice +14.3 ps against
++14.4 ps, key builder +11.9 ps against +12.0 ps), flat hold at FF across the
+levels (+13.5 ps against +13.1 ps), flat hold at the vector inputs in shift
+mode at FF (+10.8 ps, set by the sideband) and the power on the workload
+(180.07 mW against 180.21 mW).
 
 Estimates
 ---------
@@ -363,29 +363,17 @@ from the netlist, the parasitics and the shift SDC.
 Open items
 ----------
 
-Both revisions of both partitions are signed off (run signoff_release_1_1).
-The top is not signed off in either revision while its IR items stand.
+Every level of both revisions is signed off, the top included (run
+signoff_release_1_2).
 
-- The sign-off command's IR item reads 3.60% on VDD and 3.80% to 3.81% on VSS
-  against the top's 2.0%, in both revisions, because it draws each
-  partition's whole power at a single node at the instance's centre. It is
-  listed as a fault of the command. With the power spread over the pins, the
-  project's own check reads 1.155% and 0.955% (run signoff_release_1_1, the
-  evidence in run signoff_clean, and the specification, Power grid and IR
-  drop).
-- Skew through the hierarchy is 98.6 ps at SS, 1.4 ps inside the 100 ps
-  limit, and 132.0 ps at FF, over it, in both revisions. The latest sink is
-  a slice register whose leaf hangs far from its spreading buffer, and the
-  earliest a key builder register, whose branch the top padded with pads
-  that lose more delay at FF than the slices' trunk wire. A top rebuilt from
-  its tree with the trunk turned under the key builder and the padding of
-  the specification (Clock tree, Padding) reads 90.7 ps at SS and 94.1 ps
-  at FF, but has not been through sign-off (run atcam_top_clock_balance).
-- Hold at FF is under the 10 ps that the ECO stage aims at in revision A of
-  the key builder (+7.8 ps) and of the slice (+9.2 ps). Flat timing reads
-  +6.9 ps at FF from the key builder into the top.
+- The key builder's mean register arrival stands 9.6 to 10.1 ps after the
+  slices' at SS, at the edge of the 10 ps that the top's padding aims at,
+  and 6 of the top's 811 registers lie more than 20 ps before their mean at
+  SS. Skew through the hierarchy is 42.4 ps at SS and 44.3 ps at FF all the
+  same.
 - The DRC deck ran on a sample of each level's windows, and markers in rules
-  that stock blocks also break are not judged.
+  that stock blocks also break are not judged. ASAP7 has no LVS deck, so the
+  GDS is traced to the cells' pins and no device is extracted.
 
 Hand-off views
 --------------

@@ -1015,6 +1015,10 @@ from 291,044 to 191,907 in global routing, which used 0.86% of them, with no
 overflow, and detailed routing ended with no violation in five iterations,
 as before.
 
+In the release 1.2 sign-off run (e751ba2), on the partitions of that run,
+the item read 1.48% on VDD (10.4 mV at u_slice1's node) and 1.50% on VSS
+(10.5 mV at u_slice2's), and ``make ir-partitions`` read 0.630% and 0.519%.
+
 Decaps
 ~~~~~~
 
@@ -1224,8 +1228,8 @@ of the tree and routing stages otherwise pushed one spreading buffer's pads
 4 to 9 um off their leaves, which put 63 port registers outside the level's
 port skew limit. The slice's cells are left free, because in one rebuild from
 the same placement its window widened to -26.4 to +36.0 ps with them fixed.
-In the second release 1.2 run both partitions met the window at both
-corners, extracted before the ECO stage:
+In the release 1.2 sign-off run (e751ba2) both partitions met the window at
+both corners after the ECO stage, on the final extraction:
 
 .. list-table::
    :header-rows: 1
@@ -1233,12 +1237,12 @@ corners, extracted before the ECO stage:
    * - Window about the mean
      - SS
      - FF
-   * - lookup_slice (mean 227.7 ps at SS)
-     - -13.3 to +16.4 ps
-     - -16.8 to +18.2 ps
+   * - lookup_slice (mean 227.6 ps at SS)
+     - -13.8 to +16.6 ps
+     - -17.0 to +17.8 ps
    * - key_builder (mean 230.8 ps at SS)
-     - -12.6 to +16.1 ps
-     - -18.1 to +17.2 ps
+     - -12.6 to +16.2 ps
+     - -18.2 to +17.2 ps
 
 Padding
 ~~~~~~~
@@ -1298,9 +1302,9 @@ follows (clock report, run atcam_top_clock_balance).
      - 462.6 to 475.0 ps
      - 316.9 to 325.8 ps
 
-On the gathered partition trees of the second release 1.2 run, the flat
-measurement (``make clock-skew``), which takes the late derated arrival at
-every sink, reads as follows.
+In the release 1.2 sign-off run (e751ba2), the flat measurement (``make
+clock-skew``), which takes the late derated arrival at every sink, reads as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -1309,23 +1313,23 @@ every sink, reads as follows.
      - SS
      - FF
    * - skew through the hierarchy, limit 100 ps
-     - 43.7 ps
-     - 41.7 ps
+     - 42.4 ps
+     - 44.3 ps
    * - insertion, earliest to latest, limit 595 ps
-     - 493.3 to 537.0 ps
-     - 340.6 to 382.3 ps
+     - 493.6 to 536.0 ps
+     - 337.3 to 381.6 ps
    * - key builder's mean against the slices' means
-     - +11.4 to +13.0 ps
-     - -0.3 to +0.8 ps
+     - +9.6 to +10.1 ps
+     - -2.4 to -1.5 ps
    * - top's own registers about their mean
-     - -23.1 to +12.5 ps
-     - -8.9 to +8.3 ps
+     - -22.5 to +15.2 ps
+     - -9.5 to +8.0 ps
 
 Skew is inside the 80 ps budget at both corners. The key builder's mean
-stands 11 to 13 ps after the slices' at SS, 1 to 3 ps beyond the 10 ps that
+stands 9.6 to 10.1 ps after the slices' at SS, at the edge of the 10 ps that
 the padding aims at, because its branch extracts later against the slices'
 pins than the placement estimate times it. The balance does not correct for
-that offset yet. At the top, 18 of 811 registers lie more than 20 ps before
+that offset yet. At the top, 6 of 811 registers lie more than 20 ps before
 their mean at SS.
 
 Port timing

@@ -10,57 +10,45 @@ builder partition, four lookup slice partitions and a top, with 33 SRAM macros.
 
 ![atcam_top routed](runs/atcam_top_route.png)
 
-*The routed top at commit 34f50ca with both partitions merged: the key builder
-in the west column over the top's SW region, the four slices around the
-horizontal spine, M2 to M7 shown.*
+*The routed top of release 1.2 (e751ba2) with both partitions merged: the
+key builder in the west column over the top's SW region, the four slices
+around the horizontal spine, M2 to M7 shown.*
 
 ## Status
 
-Release 1.1 is commit 364fb72, the compact outline, and is the last release
-that one `make signoff` has signed off: both revisions' partitions SIGNOFF
-PASS, and the top SIGNOFF OPEN on its ir 'tool:' rows alone
-(runs/signoff_release_1_1.rst). Release 1.0, at 482.760 x 241.380 um, is
-commit 2d67e2d. RTL is frozen at 1a2ecc4 (specification, RTL freeze), and the
-two late changes are made as revision B by scripts on the routed revision A
-databases (specification, Late changes (revision B)).
+Release 1.2 is commit e751ba2, and is signed off. One `make signoff
+SIGNOFF_RECORD=--record` from a clean checkout of it rebuilt every level of
+both revisions to GDS in 2 hours 45 minutes without a restart. All six
+configurations are SIGNOFF PASS, the top's ir item included, every own check
+passes and signoff/pending is empty (runs/signoff_release_1_2.rst). Release
+1.2 changes no function, RTL, latency, partition area or pin edge against
+release 1.1 (364fb72), whose partitions passed and whose top stood open on
+its ir 'tool:' rows (runs/signoff_release_1_1.rst). Release 1.0, at 482.760
+x 241.380 um, is commit 2d67e2d. RTL is frozen at 1a2ecc4 (specification,
+RTL freeze), and the two late changes are made as revision B by scripts on
+the routed revision A databases (specification, Late changes (revision B)).
 
-Release 1.2 changes no function, RTL, latency, partition area or pin edge,
-and is not yet signed off by one `make signoff`. Its second run, from a clean
-clone of 1c421b2, ran through every level of both revisions in 2 hours 42
-minutes without a restart (run signoff_release_1_2_second). The slice failed
-sign-off on setup (-7.0 ps), the top's spread IR check read 2.36% on one VSS
-rail, a revision B input missed hold in shift mode by 3.9 ps, and the top's
-sign-off runs were not part of `make signoff`. Each of these is fixed.
+Both columns come from the release runs. Top figures rest on the partitions'
+views and the typical-only SRAM models, and are estimates. Flat figures read
+every level's own netlist and extraction.
 
-The figures below come from a build of those fixes at commit 34f50ca, made
-stage by stage in one build folder from the second run's routed partitions
-and not by one `make signoff`. In that build both partitions of revision A
-and the top's ir, clocks, slack, drc and lvs items pass sign-off. The top
-fails on the slew of one pin (wire7406/A, 0.339 ns against 0.32 ns), a
-173 um net along the south edge that the ECO stage's slew repair cannot see,
-and on its record item, which compares with release 1.1's figures and which
-`SIGNOFF_RECORD=--record` renews. The top's ECO stage now splits such nets as
-well. Built again through that ECO stage, the top passed electrical, slack
-(setup +69.5 ps, hold +18.1 ps) and clocks, and its other items were not run
-again.
-
-| Figure | Release 1.1 (364fb72) | Release 1.2 fixes (34f50ca), staged build |
+| Figure | Release 1.1 (364fb72) | Release 1.2 (e751ba2) |
 |---|---|---|
-| Skew through the hierarchy, SS and FF (limit 100 ps, budget 80 ps) | 98.6 ps, 132.0 ps | 42.4 ps, 44.1 ps |
+| Skew through the hierarchy, SS and FF (limit 100 ps, budget 80 ps) | 98.6 ps, 132.0 ps | 42.4 ps, 44.3 ps |
 | Slice register window about its mean, SS and FF (limit 20 ps) | -21.2 to +64.2 ps, -21.0 to +64.2 ps | -13.8 to +16.6 ps, -17.0 to +17.8 ps |
 | Key builder register window about its mean, SS and FF | -28.9 to +27.5 ps, -32.1 to +30.0 ps | -12.6 to +16.2 ps, -18.2 to +17.2 ps |
 | Key builder's mean against the slices', SS and FF | -6.7 ps, -33.9 ps (pin against target) | +9.6 to +10.1 ps, -2.4 to -1.5 ps |
-| Insertion at SS, latest sink (limit 595 ps); east output registers (500 ps) | 575.6 ps; 488.2 ps | 536.0 ps; 480.3 ps |
+| Insertion at SS, latest sink (limit 595 ps); result output registers (500 ps) | 575.6 ps; 488.2 ps | 536.0 ps; 480.3 ps |
 | Top ir item in sign-off (limit 2.0%) | 3.60% VDD, 3.81% VSS, 'tool:' rows | 1.48% VDD, 1.50% VSS, PASS |
 | Top IR drop, power spread over the pins | 1.155% VDD, 0.955% VSS | 0.630% VDD, 0.519% VSS |
-| Slice setup at SS, hold at SS and FF (sign-off) | +8.7, +20.0, +9.2 ps | +14.4, +23.2 (flow), +10.0 ps |
-| Key builder setup at SS, hold at FF (sign-off) | +15.1, +7.8 ps | +12.0, +17.5 ps |
-| Top setup at SS, hold at FF (sign-off, estimates) | +11.0, +16.1 ps | +34.4, +13.7 ps |
-| Flat setup at SS, inside, across, at the ports | +11.0, +165.9, +10.6 ps | +14.4, +97.7, +56.1 ps |
+| Slice setup at SS, hold at SS and FF (sign-off) | +8.7, +20.0, +9.2 ps | +14.4, +23.1, +10.0 ps |
+| Key builder setup at SS, hold at SS and FF (sign-off) | +15.1, +44.6, +7.8 ps | +12.0, +47.6, +17.5 ps |
+| Top setup at SS, hold at FF (sign-off, estimates) | +11.0, +16.1 ps | +69.5, +18.1 ps |
+| Flat setup at SS, inside, across, at the ports | +11.0, +165.9, +10.6 ps | +14.4, +97.5, +88.5 ps |
 | Flat hold at FF, inside, across, at the ports | +9.2, +6.9 ps, met | +10.0, +13.1, +16.3 ps |
 | Slice wire | 281,178 um | 283,290 um |
 | Power on the workload | 177.98 mW | 180.21 mW |
-| `make signoff` | 6 h 54 min | 2 h 42 min in the second run, without the top's sign-off runs |
+| `make signoff` | 6 h 54 min | 2 h 45 min |
 
 What changed for release 1.2:
 - **Top grid** (specification, Power grid and IR drop; run atcam_top_grid).
@@ -87,7 +75,7 @@ What changed for release 1.2:
   top's hold passes aim at 18 ps, since flat hold across the key builder's
   outputs read 11 ps less than the views.
 - **Scan chains** end at whichever end lies nearer their scan_out pin. The
-  top built on them meets output setup at +34.4 ps (scan_out[16]).
+  top built on them meets output setup at +73.5 ps (scan_out[16]).
 - **Run time.** The own checks read the top's extraction from a run of their
   own, the top's sign-off runs take eight tools for their drc windows and
   run beside the checks, and five stages run at once.
@@ -115,12 +103,17 @@ What release 1.1 changed against release 1.0, from the two release runs:
 The key builder is unchanged.
 
 Closed:
+- Release 1.2: every level of both revisions SIGNOFF PASS from one clean
+  `make signoff` of e751ba2 in 2 hours 45 minutes, the top's ir item at
+  1.48% and 1.50% on the command's own model, skew through the hierarchy
+  42.4 ps at SS and 44.3 ps at FF inside the 80 ps budget, and each
+  partition's registers within 20 ps of its mean at both corners.
 - RTL of every level at full size (ENTRIES_PER_ROW = 2, 33 macros), with the
   review cases R1 to R31 answered (doc/design_review.rst), R25 to R31 from
   the review of the late changes.
 - Both late changes: patches in eco/revb, reference model and bench for both
-  revisions, scripts on the routed databases (30 cells added in the slice and
-  26 in the key builder, hold buffers included, none moved), each proved
+  revisions, scripts on the routed databases (27 cells added in the slice and
+  14 in the key builder in release 1.2, hold buffers included, none moved), each proved
   equivalent and signed off.
 - The compact outline: the die from 116,528.7 to 96,606 um2 (17% less) at the
   same function, partitions' areas and starting utilization, every level of
@@ -148,25 +141,13 @@ Closed:
   balancing, chain plan and reports.
 
 Open:
-- Release 1.2's own `make signoff` from a clean checkout, which is the only
-  run that can sign the changes above off together. Until then the verdicts
-  and the targets table below are release 1.1's. Its first run (5b02247)
-  stopped in the partitions (run signoff_release_1_2_first), and its second
-  (1c421b2) ended with the misses that commits ac997dc to 34f50ca fix (run
-  signoff_release_1_2_second). The top rebuilt with the last fix was run
-  through three sign-off items only.
-- Revision B's top, in the staged build before the last fix, failed
-  electrical on the same south-edge net and output setup at scan_out[16] by
-  10.5 ps, and its flat hold in shift mode at FF missed by 0.7 ps with one
-  delay buffer on the sideband (now four). Rebuilt after the fix, it passed
-  electrical, slack and clocks, its flat hold at the vector inputs read
-  +10.8 ps, and its FF skew passes, so signoff/pending is empty.
 - The key builder's mean stands +9.6 to +10.1 ps after the slices' at SS,
   at the edge of the 10 ps aim, because its branch extracts later than the
   placement estimate times it and the balance does not correct for that.
-  18 of the top's 811 registers lay more than 20 ps before their mean at SS
-  in the second run, and 6 in the staged build.
-- Key builder setup at SS is +12.0 ps against release 1.1's +15.1 ps.
+  6 of the top's 811 registers lie more than 20 ps before their mean at SS
+  in the release run (18 in release 1.2's second run).
+- Key builder setup at SS is +12.0 ps against release 1.1's +15.1 ps. Its
+  worst path is the profile memory's write data from cfg_data[101].
 - The slice's extra 62 mm of wire since release 1.0 is traced but not
   recovered (run lookup_slice_wire).
 - The DRC deck runs on a sample of each level's windows (194 of 968 at the
@@ -207,25 +188,25 @@ Open:
 | Throughput | 1 key per cycle | 1.000 | 1.000 |
 | Latency | at most 16 cycles | 12 cycles | 12 cycles |
 | Die area | at most 100,000 um2 | 96,606 um2 | 96,606 um2 |
-| Cells, slice | about 22,000 (24,000 derived) | 23,890 synthesized, 27,866 placed | 27,896 placed (30 added) |
-| Cells, key builder | about 22,000 (31,000 derived) | 31,003 synthesized, 34,736 placed | 34,762 placed (26 added) |
-| Cells, top of its own | about 10,000 | 4,385 synthesized, 9,982 placed | 9,982 placed (the same database) |
-| Late change cells | at most 300 added or resized, 1% moved | | slice 30 and 0, key builder 26 and 0, top 0 and 0 |
+| Cells, slice | about 22,000 (24,000 derived) | 23,890 synthesized, 28,308 placed | 28,335 placed (27 added) |
+| Cells, key builder | about 22,000 (31,000 derived) | 31,003 synthesized, 34,748 placed | 34,762 placed (14 added) |
+| Cells, top of its own | about 10,000 | 4,385 synthesized, 9,624 placed | 9,624 placed (the same database) |
+| Late change cells | at most 300 added or resized, 1% moved | | slice 27 and 0, key builder 14 and 0, top 0 and 0 |
 | SRAM macros | 33 | 33 | 33 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 29, 20; key builder 30, 20; top 29, 20 | slice 29, 20; key builder 30, 20; top 29, 20 |
 | Coverage | 90% lines and branches | 100% on every level | 100% on every level |
-| Setup at SS | met | slice +8.7 ps, key builder +15.1 ps, top +11.0 ps | slice +8.9 ps, key builder +15.1 ps, top +11.0 ps |
-| Hold at SS, FF | met | slice +20.0, +9.2 ps; key builder +44.6, +7.8 ps; top +23.8, +16.1 ps | slice +20.1, +10.0 ps; key builder +44.7, +10.0 ps; top +23.8, +16.1 ps |
-| Flat timing | met | met: setup +11.0 ps inside the levels, +165.9 ps across, +10.6 ps at the ports (scan outputs) at SS; hold +9.2 ps inside and +6.9 ps across at FF | met: setup +11.0 ps inside, +165.9 ps across, +10.8 ps at the ports at SS; hold +10.0 ps inside and +6.9 ps across at FF |
-| Insertion, skew | 595 ps, 100 ps at SS and FF | clk 477.0 to 575.6 ps, skew 98.6 ps at SS, 132.0 ps at FF (ring_clk 524.7 to 531.3 ps) | clk 477.0 to 575.6 ps over 11,751 pins, skew 98.6 ps at SS, 132.0 ps at FF |
+| Setup at SS | met | slice +14.4 ps, key builder +12.0 ps, top +69.5 ps | slice +14.3 ps, key builder +11.9 ps, top +69.5 ps |
+| Hold at SS, FF | met | slice +23.1, +10.0 ps; key builder +47.6, +17.5 ps; top +43.7, +18.1 ps | slice +22.5, +10.0 ps; key builder +46.3, +17.5 ps; top +43.7, +18.1 ps |
+| Flat timing | met | met: setup +14.4 ps inside the levels, +97.5 ps across, +88.5 ps at the ports (scan outputs) at SS; hold +10.0 ps inside, +13.1 ps across and +16.3 ps at the ports at FF | met: setup +14.5 ps inside, +97.5 ps across, +87.5 ps at the ports at SS; hold +10.0 ps inside and +13.5 ps across at FF, +10.8 ps at the vector inputs in shift mode at FF |
+| Insertion, skew | 595 ps, 100 ps at SS and FF | clk 493.6 to 536.0 ps, skew 42.4 ps at SS, 44.3 ps at FF (ring_clk 521.9 to 528.9 ps) | clk 493.6 to 536.0 ps over 11,751 pins, skew 42.4 ps at SS, 44.3 ps at FF |
 | Starting utilization | slice 46%, key builder 50% | 46.19%, 50.31% | same databases |
 | Outline, channels | 2:1, at most 12 um | 439.56 x 219.78 um (2.0000:1), channels 11.664 and 11.880 um | same |
-| SLVT share, decaps counted | at most 32% per level | slice 3.17%, key builder 0.64%, top 2.02% | slice 3.14%, key builder 0.63%, top 2.02% |
-| Static IR drop | 1% in a partition, 2% at the top | slice 0.77%, key builder 0.37%; top 3.60% VDD, 3.81% VSS in sign-off (one node a partition); 1.155%, 0.955% spread over the pins | slice 0.77%, key builder 0.37%; top 3.60% VDD, 3.80% VSS in sign-off; 1.153%, 0.950% spread |
+| SLVT share, decaps counted | at most 32% per level | slice 3.85%, key builder 0.93%, top 1.77% | slice 3.85%, key builder 0.93%, top 1.77% |
+| Static IR drop | 1% in a partition, 2% at the top | slice 0.78%, key builder 0.34%; top 1.48% VDD, 1.50% VSS in sign-off (one node a partition); 0.630%, 0.519% spread over the pins | slice 0.78%, key builder 0.34%; top 1.48% VDD, 1.50% VSS in sign-off; 0.629%, 0.518% spread |
 | Scan chains | flushed, at most 1,000 flops | 24 top chains and 4 per partition flushed at 100 MHz, the longest 555 flops | 24 top chains and 4 per partition flushed, the key builder's two new flops included |
 | Four-state reset | no control output unknown | RTL and every netlist | RTL and every netlist |
 
-Every figure comes from runs/signoff_release_1_1.rst, made at commit 364fb72.
+Every figure comes from runs/signoff_release_1_2.rst, made at commit e751ba2.
 Figures at the top rest on the partitions' views and on the typical-only SRAM
 models, and are estimates; flat timing reads every level's own netlist and
 extraction.
@@ -271,15 +252,14 @@ side by side:
 to GDS and runs `signoff run` on all six configurations, then the project's
 own checks on both hierarchies (`make check-layout flat-timing clock-skew
 scan-shift reset-x ir-partitions`, and the same with `LEVEL_SUFFIX=_revb`).
-Each stage starts once the stages that it reads are done, up to four at
+Each stage starts once the stages that it reads are done, up to five at
 once, each logged in build/logs, and the target ends with every stage's exit
-status. It runs outside CI and took 6 hours 54 minutes in the release 1.1 run
-(runs/signoff_release_1_1.rst): the partitions 2 hours 35 minutes (slice) and
-1 hour 47 minutes (key builder) to GDS with their ECO stages, the top 1 hour
-45 minutes on their views, the revision B scripts 49 minutes for both
-partitions and 11 for the top, each sign-off run 23 to 25 minutes for a
-partition and 89 to 90 minutes for the top, and the own checks 34 minutes for
-revision A and 31 for revision B.
+status. It runs outside CI and took 2 hours 45 minutes in the release 1.2 run
+(runs/signoff_release_1_2.rst): each partition 63 minutes to GDS with its
+ECO stage, the top 56 minutes on their views, the revision B scripts 22
+minutes for both partitions and 7 for the top, each sign-off run 12 to 14
+minutes for a partition and 28 minutes for the top, and the own checks 23
+minutes for revision A and 21 for revision B.
 `SIGNOFF_RECORD=--record` renews runs/signoff.csv. Each own check writes its
 miss into signoff/pending under a key without a colon, and clears it when it
 passes. `make handoff` writes the hand-off views of both revisions under
