@@ -460,7 +460,7 @@ copy takes the clock, enable and test enable of its gate) were found sound.
      - The figures of release 1.2 come from one build of every level. The
        skew check reads the latest sink and each partition's window about
        its mean from the extracted levels, at SS and FF.
-     - ``make clock-skew`` in the release 1.2 sign-off run
+     - ``make clock-skew`` in run signoff_release_1_2
    * - R36
      - Wire delay keeps its value at FF while a BUFx2 keeps 60% of its SS
        delay, so legs padded at SS alone drift apart at FF. Release 1.1 read
@@ -507,7 +507,7 @@ copy takes the clock, enable and test enable of its gate) were found sound.
      - Not changed in release 1.2. The trim chooses on the placement
        estimate, and the 7.9 ps by which the branch extracts later is not
        fed back. The offset is listed open.
-     - The top's clock report in the release 1.2 sign-off run
+     - The top's clock report in run signoff_release_1_2
    * - R41
      - ring_clk is padded to the clk leaf target at SS alone. At FF its
        chain of BUFx2 keeps about 60% of its delay and ring_out_* hold is

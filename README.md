@@ -149,7 +149,9 @@ Open:
 - Key builder setup at SS is +12.0 ps against release 1.1's +15.1 ps. Its
   worst path is the profile memory's write data from cfg_data[101].
 - The slice's extra 62 mm of wire since release 1.0 is traced but not
-  recovered (run lookup_slice_wire).
+  recovered (run lookup_slice_wire). Its setup (+14.4 ps) is past release
+  1.0's +13.5 ps, and its hold at FF (+10.0 ps) short of release 1.0's
+  +15.3 ps.
 - The DRC deck runs on a sample of each level's windows (194 of 968 at the
   top), and markers in rules that stock blocks also break are not judged.
 - Cell counts stay above the plan's estimates, as derived in the
