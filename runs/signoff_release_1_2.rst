@@ -101,6 +101,9 @@ Stages
 
 The last stage ended at 02:46:28, 2 hours 45 minutes after the first began.
 
+``make handoff`` then wrote the hand-off views of both revisions from this
+run's databases in 7 minutes 31 seconds, and exited 0.
+
 Sign-off
 --------
 
