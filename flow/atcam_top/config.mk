@@ -73,7 +73,7 @@ export M5_STRAP_SPACING    = 0.072
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.50
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export POST_RESIZE_TCL       = $(PROJECT)/flow/common/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/detail_place.tcl
 # Repair puts some buffers on a net's path across a partition, up to 46 um

@@ -1,3 +1,7 @@
+# SPARE CELLS
+# Inserted ahead of the stitching, so that the spare flops join the chains.
+source [file join [file dirname [info script]] .. $::env(DESIGN_NAME) spare_cells.tcl]
+
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # SUPPLIES
