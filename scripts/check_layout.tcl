@@ -9,16 +9,32 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set targets {
   lookup_slice {
     utilization 46 outline {170.208 103.680} layer M6 supply M6
-    edges {* north}
+    edges {* north} spare_sites 44 spare_reach 30
   }
   key_builder {
     utilization 50 outline {65.232 138.240} layer M6 supply M6
-    edges {lfv_* west * south}
+    edges {lfv_* west * south} spare_sites 40 spare_reach 30
   }
   atcam_top {
     utilization {} outline 2:1 layer M7 supply M9
-    edges {lfv_* west res_* east * south}
+    edges {lfv_* west res_* east * south} spare_sites 30 spare_reach 40
   }
+}
+
+# Spare cells of one site (specification, Spare cells), by the name's last
+# part: kind, master and count.
+set spare_kinds {
+  inv   INVx2_ASAP7_75t_L    2
+  nand2 NAND2x1_ASAP7_75t_L  1
+  nor2  NOR2x1_ASAP7_75t_L   1
+  and2  AND2x2_ASAP7_75t_L   1
+  or2   OR2x2_ASAP7_75t_L    1
+  ao21  AO21x1_ASAP7_75t_L   1
+  xor2  XOR2x1_ASAP7_75t_L   1
+  buf   BUFx4_ASAP7_75t_L    1
+  delay HB2xp67_ASAP7_75t_L  1
+  flop  SDFHx1_ASAP7_75t_L   1
+  tie   TIELOx1_ASAP7_75t_L  1
 }
 set slvt_limit 32.0
 set channel_limit 12.0
@@ -141,7 +157,7 @@ if {$wanted eq ""} {
 
 # FINAL DATABASE
 set layout_odb [expr {[info exists ::env(LAYOUT_ODB)] ? $::env(LAYOUT_ODB) : ""}]
-set final_items {outline pins layers slvt}
+set final_items {outline pins layers slvt spares}
 if {$level eq "atcam_top"} {
   lappend final_items channels
 }
@@ -455,5 +471,108 @@ set logic_share [expr {$logic ? 100.0 * $logic_slvt / $logic : 100.0}]
 result slvt [expr {$logic > 0 && $logic_share <= $slvt_limit}] \
   [format "%.2f%% SLVT without decaps (%d of %d cells), at most %.0f%%" $logic_share $logic_slvt $logic $slvt_limit]
 puts [format "INFO slvt: %d fill and tap cells left out, %d of them SLVT" $empty $empty_slvt]
+
+# SPARE CELLS
+# Every site keeps all of its cells in every revision, since a metal-only
+# change reconnects spares and removes none. A spare is in use once an input
+# leaves its site's tie net. Spacing is the farthest, in Manhattan distance,
+# that any logic cell of the level lies from a spare of each kind.
+set sites [dict get $target spare_sites]
+set reach [dict get $target spare_reach]
+set spare_masters [dict create]
+foreach {kind master per_site} $spare_kinds {
+  dict set spare_masters $kind $master
+}
+set spare_points [dict create]
+set spare_counts [dict create]
+set spare_used [dict create]
+set wrong_masters {}
+set flop_faults {}
+set logic_points {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set point [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+  set name [$inst getName]
+  if {![regexp {^spare_(.+)_([a-z]+[0-9]*)$} $name -> site kind]} {
+    lappend logic_points $point
+    continue
+  }
+  regsub {^inv[01]$} $kind inv kind
+  if {![dict exists $spare_masters $kind]} {
+    lappend wrong_masters "$name (unknown kind)"
+    continue
+  }
+  if {[[$inst getMaster] getName] ne [dict get $spare_masters $kind]} {
+    lappend wrong_masters "$name is [[$inst getMaster] getName]"
+  }
+  dict incr spare_counts $kind
+  dict lappend spare_points $kind $point
+  set tie_net "spare_${site}_low"
+  set used 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $kind eq "tie"} {
+      continue
+    }
+    if {$kind eq "flop" && $pin ne "D"} {
+      if {$net eq "NULL" || [$net getName] eq $tie_net} {
+        lappend flop_faults "$name/$pin"
+      }
+      continue
+    }
+    if {$net eq "NULL" || [$net getName] ne $tie_net} {
+      set used 1
+    }
+  }
+  if {$kind eq "flop" && [[$inst findITerm QN] getNet] eq "NULL"} {
+    lappend flop_faults "$name/QN"
+  }
+  dict incr spare_used $kind $used
+}
+set count_faults {}
+set summary {}
+foreach {kind master per_site} $spare_kinds {
+  set wanted [expr {$sites * $per_site}]
+  set found [expr {[dict exists $spare_counts $kind] ? [dict get $spare_counts $kind] : 0}]
+  set used [expr {[dict exists $spare_used $kind] ? [dict get $spare_used $kind] : 0}]
+  lappend summary "$kind $found ($used in use)"
+  if {$found != $wanted} {
+    lappend count_faults "$kind $found of $wanted"
+  }
+}
+result spares [expr {[llength $count_faults] == 0 && [llength $wrong_masters] == 0}] \
+  "[join $summary {, }] for $sites sites[expr {[llength $count_faults] ? "; wrong counts: [join $count_faults {, }]" : ""}][expr {[llength $wrong_masters] ? "; wrong cells: [join [lrange $wrong_masters 0 4] {, }]" : ""}]"
+result spares [expr {[llength $flop_faults] == 0}] \
+  "[llength $flop_faults] spare flop pins tied or open among CLK, SE, SI and QN[expr {[llength $flop_faults] ? ": [join [lrange $flop_faults 0 4] {, }]" : ""}]"
+if {[llength $logic_points] == 0} {
+  result spares 0 "no logic cells in $layout_odb"
+}
+foreach {kind master per_site} $spare_kinds {
+  if {$kind eq "tie" || ![dict exists $spare_points $kind]} {
+    continue
+  }
+  set points [dict get $spare_points $kind]
+  set farthest 0
+  foreach cell $logic_points {
+    lassign $cell cell_x cell_y
+    set nearest 1e18
+    foreach spare $points {
+      set distance [expr {abs($cell_x - [lindex $spare 0]) + abs($cell_y - [lindex $spare 1])}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+    }
+  }
+  result spares [expr {[um $farthest] <= $reach}] \
+    [format "%s: every logic cell within %.1f um of a spare, at most %s um" $kind [um $farthest] $reach]
+}
 
 finish
