@@ -517,3 +517,125 @@ copy takes the clock, enable and test enable of its gate) were found sound.
      - ring_out_* hold at FF is timed by sign-off in func and shift modes.
        The trunk's width is stated as drawn.
      - The top's sign-off, hold at FF
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan of release 1.3 (spare sites in every level, placed after global
+placement, and revision C made on revision B's key builder by reconnecting
+spares) was reviewed twice against the requirements and the plan alone. R42
+to R45 came from the plan's own first review, R46 to R52 from a second
+review of the fixed plan. The cell names and sizes, the spare flop's
+behaviour with D tied (QN is 1 from the first edge, one more chain bit in
+shift mode), the bit positions of revision C (enable bit 195, key byte 27 at
+key[223:216], bit 225 unread in revision B), the alignment of the profile ID
+with its own lookup through back-to-back lookups, idle cycles, profile
+writes and a reset, one gate per bit in every flop polarity, and the grid
+spacing of both partitions were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R42
+     - The first revision C set res_pointer to 0xFFFF on a miss. The action
+       stage already receives res_hit, and revisions A and B define pointer
+       0 on a miss, so every miss changed at the ports for no user that the
+       interface did not already serve.
+     - serious
+     - Revision C became a key builder change with a function of its own:
+       profile bit 225 puts the profile ID in key byte 27, so that profiles
+       can share a table, and every existing configuration is unchanged.
+     - Bench: revc cases, bit 225 set and clear under one shared table, and
+       lookups with bit 225 clear against revision B's model
+   * - R43
+     - Spares in the base read as breaking the netlist freeze, and revision
+       B's 300-cell and 1% limits would count cells that its script did not
+       add.
+     - moderate
+     - No change. The freeze is of the RTL and its function, the base layout
+       was rebuilt in releases 1.1 and 1.2 as well, and a spare is a cell
+       that nothing reads. Revision B's limits count its own script's
+       cells, since its [frozen] start is the base that holds the spares.
+     - Equivalence and frozen items of every level of revisions A and B in
+       run spare_cells
+   * - R44
+     - A spare count sized from revision B's 14 key builder cells falls
+       short of the designed 4 flops and 33 gates.
+     - low
+     - Each late change counts at the larger of its sign-off count and its
+       designed size (specification, Spare cells).
+     - The layout check's count by kind, in run spare_cells
+   * - R45
+     - A spare flop with every input tied breaks its chain, and with its
+       clock tied it leaves the tree.
+     - low
+     - Only combinational spares have every input tied. A spare flop keeps
+       its clock, scan enable, scan input and output, and only D is tied.
+     - The scan shift simulation through every chain, and the layout
+       check's spare flop pins, in run spare_cells
+   * - R46
+     - Release 1.3 rebuilds placement, tree and routing of revisions A and
+       B, so no base layer matches release 1.2. A chip made on release
+       1.2's base cannot take revision C in metal alone.
+     - serious
+     - Release 1.3 replaces release 1.2 as the base for tape-out, and the
+       metal-only claim is made against release 1.3's base layers
+       (specification, Spare cells).
+     - Revision C's [frozen] base_layers item, against revision B of
+       release 1.3
+   * - R47
+     - "M2 to M4 as far as possible" leaves the changed layers open, and
+       every reconnection reaches an M1 pin through V1. A route that spills
+       onto M5 near the profile memory's pins changes M5 and V4, and the
+       [frozen] layer list would be written after the fact.
+     - moderate
+     - The change is routed on M2 to M4 only, and the layers that it leaves
+       alone are held in [frozen] layers, so that sign-off fails on a
+       spill. The run record lists the masks that would be remade.
+     - Run key_builder_revc, item frozen
+   * - R48
+     - The new registers sit on spare instances whose names are not the
+       RTL's, and one group may hold the inverse of its RTL register.
+       Renaming the instances would count as cells removed and added.
+     - moderate
+     - The instances keep their names. Equivalence matches renamed and
+       inverted registers by their next-state functions.
+     - Run key_builder_revc, item equivalence
+   * - R49
+     - The spare flops are clocked from ungated leaves between gated
+       registers. Skew between the leaves of either sign eats the hold
+       margin, and 12 to 18 paths may need a delay cell, against 6
+       budgeted.
+     - low
+     - The count budgets up to 18 delay cells for revision C, and every
+       site holds a delay cell and a buffer, 40 of each in the key builder.
+     - Run key_builder_revc, hold at FF and SS
+   * - R50
+     - The top's write staging had 4 sites (32 gates, 4 flops) against one
+       change of the key builder's designed size (33 gates).
+     - low
+     - Write staging gets 6 sites, and the grid 16 in place of 12.
+     - The layout check's count by kind at the top
+   * - R51
+     - The top's south-west region is not a strip, so spacing measured
+       along the strips is undefined there, and 12 grid sites left no
+       margin.
+     - low
+     - Spacing is the Manhattan distance from any logic cell to the
+       nearest spare of each kind, at most 40 um at the top, with 16 grid
+       sites.
+     - The layout check's spacing at the top
+   * - R52
+     - A revision C that skips the first profile delay passes any case in
+       which consecutive lookups share a profile. Reset cases and the
+       interface specification were not named.
+     - low
+     - The revc cases send back-to-back lookups with different IDs and
+       opposite bit 225, and doc/interface.rst defines bit 225.
+     - Bench: revc cases, and revision C's mutants

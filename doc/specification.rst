@@ -1389,6 +1389,135 @@ our own mean register arrival at FF, since their trees scale like ours.
 - At FF the same checks are made with 500 ps replaced by our mean register
   arrival at FF.
 
+Spare cells
+-----------
+
+Every level holds spare cells, so that a late change can be made in metal
+only, by reconnecting spares on the routed database, without new base layers.
+The spares are placed by the flow after global placement
+(flow/common/spare_cells.tcl), not by the RTL, so the RTL and its function
+stay frozen. Equivalence sees a spare as a cell that nothing reads.
+
+Release 1.3 adds them, so its revisions A and B are built on a new base, and
+release 1.3 replaces release 1.2 as the base for tape-out. A metal-only claim
+(revision C and any later change) is made against release 1.3's base layers.
+
+A spare site is a row of cells side by side, all LVT, with one tie cell that
+ties every spare input of the site.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells in a site
+     - For
+   * - gates
+     - 2 INVx2, NAND2x1, NOR2x1, AND2x2, OR2x2, AO21x1, XOR2x1
+     - logic of a change, in either polarity
+   * - buffer
+     - BUFx4
+     - slew and long wires
+   * - delay
+     - HB2xp67
+     - hold
+   * - flop
+     - SDFHx1
+     - a new register
+   * - tie
+     - TIELOx1
+     - ties the site's inputs
+
+A site takes 1.31 um2 and 4.86 um of row. The combinational spares and the
+tie cell are dont_touch, with every input on the site's tie net and their
+outputs open, so that repair and buffer removal leave them alone.
+
+A spare flop is a scan flop like any other. Its CLK is on the level's
+free-running clk net before the tree is built, so the tree builder puts it on
+a clock leaf like any other sink, and it is not dont_touch, since the tree
+builder stops on a dont_touch sink. Its SE is on scan_en, and the stitching
+after global placement puts it into a chain by location with the other flops
+of its clock domain. Only D is tied. In functional mode a spare flop loads 0
+at every clk edge, so QN is 1 from the first edge on. It has no reset and
+drives nothing but the next scan input. In shift mode it is one more bit of
+its chain, and the scan shift simulation flushes every chain with it.
+
+A change that uses a spare flop changes neither the tree nor the chain order.
+Because the flop stays on an ungated leaf, its register is written in the
+RTL on the free-running clk, and equivalence then compares it register by
+register. The register may hold the inverse of its RTL value, since SDFH has
+only QN.
+
+Count
+~~~~~
+
+Each late change counts at the larger of its sign-off count and its designed
+size. The count by kind then follows from the changes that each level has
+seen or is likely to see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Changes counted
+     - Needed
+     - Sites
+   * - key_builder
+     - Revision B as designed (4 flops, 33 gates; its script added 14
+       cells). Revision C (12 flops, 14 gates, up to 18 delay cells for
+       hold). After revision C, two more changes of revision B's designed
+       size.
+     - 20 flops, 80 gates, 18 delay cells
+     - 40
+   * - lookup_slice
+     - Revision B's change (27 cells from its script and 3 hold buffers,
+       designed as a few gates), twice over, and a new registered flag of
+       up to 8 flops
+     - 8 flops, 54 gates, 6 buffers
+     - 44
+   * - atcam_top
+     - No late change yet. One change of the key builder's designed size at
+       the result output registers, and one at write staging
+     - 8 flops, 66 gates
+     - 30
+
+Each site holds every kind, so that any cell has every kind within reach,
+and the spacing, not the total, sets the number of sites. The gates
+therefore come out well above the count.
+
+Placement
+~~~~~~~~~
+
+Sites go first to groups at the stages most likely to change, found by
+instance name, and the rest spread over all logic. Within a group the first
+site goes to the member cell nearest the group's centre. Every further site,
+in a group and on the grid, goes to the cell farthest in Manhattan distance
+from every site chosen so far, which keeps the largest gap near its least.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups (sites)
+     - Grid sites
+   * - key_builder
+     - input and delay registers (8), profile register behind the profile
+       memory's read data (8), key register (8)
+     - 16
+   * - lookup_slice
+     - ECC decode in each of the six bucket macro channels (2 each), result
+       register of the resolve stage (8)
+     - 24
+   * - atcam_top
+     - result output registers (8), write staging (6)
+     - 16
+
+Spacing is stated as the farthest, in Manhattan distance, that any logic
+cell of the level lies from a spare of each kind. It is at most 30 um in
+each partition and 40 um at the top, whose rows are thin strips along the die
+edges and the spine. The project's layout check counts each level's spares
+by kind, in use or not, checks that every spare flop keeps its clock, scan
+enable and chain, and measures the spacing on the final database.
+
 Late changes (revision B)
 -------------------------
 
