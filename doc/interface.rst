@@ -508,6 +508,17 @@ so no request is taken twice. Lookups issued after the reset see the tables and
 the slice configuration as they were before it, apart from the words of a
 commit that it caught.
 
+Whether a word of that commit was performed depends only on its slot edge,
+the clk edge that sampled lfv_valid low for the idle cycle that the word
+takes (the edge at which a lookup in its place would have been issued). A
+slice configuration or descriptor word is performed exactly when its slot
+edge comes before the first edge that samples rst_n low, so a word whose slot
+edge is that first edge is dropped. The third word of an entry is performed
+exactly when its slot edge comes at least three edges before the first edge
+that samples rst_n low, because the bucket memories are written two edges
+after the descriptor memories. Either way the commit can be answered with an
+error.
+
 Software reacts to CLK_RESET_SEEN by staging again and repeating any commit
 that was not answered with ok. Nothing else needs to be written.
 
