@@ -259,3 +259,13 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - 0 judged
      - flat skew 42.4 ps at SS, 44.3 ps at FF; top ir 1.48% VDD, 1.50% VSS in sign-off; slice wire 283,290 um
      - e751ba2
+   * - `lookup_slice_mutant_reset <lookup_slice_mutant_reset.rst>`_
+     - every level, both revisions
+     - RTL bench of all six configurations, mutants of five, coverage of two: lookup_slice 30 of 30 and 20 of 20 in both revisions, mutant 15 caught by entry_reset
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 6e4ea13

@@ -157,25 +157,8 @@ Open:
 - Cell counts stay above the plan's estimates, as derived in the
   specification (Measured at first synthesis): key builder 31,003
   synthesized against about 22,000, slice 23,890.
-- Two mutants survive the release run's draw, in both revisions.
-  lookup_slice mutant 15 drops the reset of write5, so a slice still takes
-  a write word in the first cycle of its registered reset. At the top this
-  is a slice configuration or descriptor word whose idle slot is sampled at
-  the edge that first samples rst_n low. The design drops that word and the
-  mutant writes it, and the commit is answered with an error in both. The
-  interface specification (Resets) lets such a commit end either way, so
-  the bench accepts both table states. The last word of an entry is also
-  cut by the reset of the commit stages behind write5, which is why the
-  entry commits of entry_reset never show the mutant. The case file
-  entry_reset gains a block that loads what four probes of table 0 reach,
-  two blocks that move descriptor 127 of table 0 between rows 21 and 23,
-  and the four probes. A bench step that forces one idle slot against each
-  reset offset, and expects the descriptor written exactly when the slot is
-  sampled before the first edge that samples rst_n low, catches the mutant
-  in both revisions (30 of 30 and 20 of 20 in the slice's draw). The
-  committed bench has no such step yet, and the specification does not yet
-  fix that edge.
-- atcam_top mutant 10 ties bit 229 of the profile memory's write data to 0.
+- One mutant of the release run's draw survives, in both revisions.
+  atcam_top mutant 10 ties bit 229 of the profile memory's write data to 0.
   Bits 224 to 255 of a profile entry are reserved. Revision A reads none of
   them and revision B reads only bit 224, so the mutant changes no output.
   We checked this by flattening the key builder with the profile memory's
@@ -184,6 +167,13 @@ Open:
   in revision A, or 225 to 255 in revision B. The command cuts the macro
   out of its own proof, so the mutant stays a survivor, within the bar of
   26 of 30.
+  lookup_slice mutant 15, which drops the reset of write5 so that a slice
+  takes a write word in the first cycle of its registered reset, survived
+  release 1.2's draw as well and is now caught (run
+  lookup_slice_mutant_reset). The interface specification (Resets) fixes
+  which words a clk reset drops, and entry_reset moves descriptor 127 of
+  table 0 in one idle slot at each offset against the reset. The slice's
+  draw catches 30 of 30 and 20 of 20 in both revisions.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
