@@ -34,7 +34,8 @@ bench:
 # command of its own (--only parasitics,power, about ten minutes), so that
 # they need not wait for the top's whole sign-off run, whose drc takes about
 # 90 minutes. Its extraction is the whole run's, dates aside.
-SIGNOFF_CONFIGS := lookup_slice key_builder atcam_top lookup_slice_revb key_builder_revb atcam_top_revb
+SIGNOFF_CONFIGS := lookup_slice key_builder atcam_top lookup_slice_revb key_builder_revb atcam_top_revb \
+	key_builder_revc atcam_top_revc
 SIGNOFF_CHECKS := check-layout flat-timing clock-skew scan-shift reset-x ir-partitions
 SIGNOFF_JOBS ?= 4
 SIGNOFF_STAGES ?= 5
@@ -42,9 +43,11 @@ LOG_DIR := $(BUILD)/logs
 
 # Flow stages: 8 threads a partition, 4 at the top (FLOW_THREADS,
 # TOP_THREADS). At most SIGNOFF_STAGES stages run at once.
-SIGNOFF_BUILDS := lookup_slice-eco key_builder-eco signoff-top-base signoff-partitions-revb atcam_top-revb
-SIGNOFF_RUNS := $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) signoff-power-atcam_top signoff-power-atcam_top_revb
-SIGNOFF_STAGE_LIST := $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) signoff-checks signoff-checks-revb
+SIGNOFF_BUILDS := lookup_slice-eco key_builder-eco signoff-top-base signoff-partitions-revb atcam_top-revb \
+	key_builder-revc atcam_top-revc
+SIGNOFF_RUNS := $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) signoff-power-atcam_top signoff-power-atcam_top_revb \
+	signoff-power-atcam_top_revc
+SIGNOFF_STAGE_LIST := $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) signoff-checks signoff-checks-revb signoff-checks-revc
 
 # logged TARGET: the sub-make runs its own goals one by one (-j1), since
 # the flow's make lines list stages in order.
@@ -63,8 +66,8 @@ signoff:
 	done; exit $$status
 
 # The top's sign-off runs start once their builds are done, beside the checks.
-signoff-stages: stage-signoff-checks stage-signoff-checks-revb stage-signoff-run-atcam_top \
-	stage-signoff-run-atcam_top_revb
+signoff-stages: stage-signoff-checks stage-signoff-checks-revb stage-signoff-checks-revc \
+	stage-signoff-run-atcam_top stage-signoff-run-atcam_top_revb stage-signoff-run-atcam_top_revc
 
 # Builds end the make of their dependents when they fail.
 .PHONY: $(addprefix stage-,$(SIGNOFF_STAGE_LIST))
@@ -73,10 +76,12 @@ $(addprefix stage-,$(SIGNOFF_BUILDS)): stage-%:
 
 stage-signoff-top-base stage-signoff-partitions-revb: stage-lookup_slice-eco stage-key_builder-eco
 stage-atcam_top-revb: stage-signoff-top-base stage-signoff-partitions-revb
+stage-key_builder-revc: stage-signoff-partitions-revb
+stage-atcam_top-revc: stage-atcam_top-revb stage-key_builder-revc
 
 # Sign-off runs and checks always succeed here, and their status is read at
 # the end.
-$(addprefix stage-,$(SIGNOFF_RUNS) signoff-checks signoff-checks-revb): stage-%:
+$(addprefix stage-,$(SIGNOFF_RUNS) signoff-checks signoff-checks-revb signoff-checks-revc): stage-%:
 	@$(call logged,$*); exit 0
 
 stage-signoff-run-lookup_slice: stage-lookup_slice-eco
@@ -84,18 +89,23 @@ stage-signoff-run-key_builder: stage-key_builder-eco
 stage-signoff-run-atcam_top: stage-signoff-top-base
 stage-signoff-run-lookup_slice_revb stage-signoff-run-key_builder_revb: stage-signoff-partitions-revb
 stage-signoff-run-atcam_top_revb: stage-atcam_top-revb
+stage-signoff-run-key_builder_revc: stage-key_builder-revc
+stage-signoff-run-atcam_top_revc: stage-atcam_top-revc
 stage-signoff-power-atcam_top: stage-signoff-top-base
 stage-signoff-power-atcam_top_revb: stage-atcam_top-revb
+stage-signoff-power-atcam_top_revc: stage-atcam_top-revc
 stage-signoff-checks: stage-signoff-run-lookup_slice stage-signoff-run-key_builder stage-signoff-power-atcam_top
 
 # After the base's checks, since both write signoff/pending.
 stage-signoff-checks-revb: stage-signoff-checks stage-signoff-run-lookup_slice_revb \
 	stage-signoff-run-key_builder_revb stage-signoff-power-atcam_top_revb
+stage-signoff-checks-revc: stage-signoff-checks-revb stage-signoff-run-key_builder_revc \
+	stage-signoff-power-atcam_top_revc
 
 # The levels alone, in the same order.
-signoff-build-stages: stage-atcam_top-revb
+signoff-build-stages: stage-atcam_top-revc
 
-.PHONY: signoff-top-base signoff-partitions-revb signoff-run signoff-checks signoff-checks-revb
+.PHONY: signoff-top-base signoff-partitions-revb signoff-run signoff-checks signoff-checks-revb signoff-checks-revc
 signoff-top-base:
 	$(MAKE) --no-print-directory atcam_top-place VIEW_STAGE=6_final VIEW_VARIANT=base
 	$(MAKE) --no-print-directory atcam_top-cts
@@ -127,6 +137,7 @@ signoff-run:
 	$(call side_by_side,signoff-run-lookup_slice signoff-run-key_builder) || status=1; \
 	$(call side_by_side,signoff-run-atcam_top signoff-run-lookup_slice_revb) || status=1; \
 	$(call side_by_side,signoff-run-key_builder_revb signoff-run-atcam_top_revb) || status=1; \
+	$(call side_by_side,signoff-run-key_builder_revc signoff-run-atcam_top_revc) || status=1; \
 	exit $$status
 
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
@@ -140,11 +151,12 @@ $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 # The top's extraction and power, for the checks, in a folder of their own
 # beside links to the partitions' whole runs.
 CHECK_SIGNOFF_DIR := $(BUILD)/signoff-checks
-.PHONY: signoff-power-atcam_top signoff-power-atcam_top_revb
-signoff-power-atcam_top signoff-power-atcam_top_revb: signoff-power-%:
+.PHONY: signoff-power-atcam_top signoff-power-atcam_top_revb signoff-power-atcam_top_revc
+signoff-power-atcam_top signoff-power-atcam_top_revb signoff-power-atcam_top_revc: signoff-power-%:
 	mkdir -p $(CHECK_SIGNOFF_DIR)
-	for level in lookup_slice key_builder lookup_slice_revb key_builder_revb; do \
+	for level in lookup_slice key_builder lookup_slice_revb key_builder_revb key_builder_revc; do \
 	  ln -sfn ../signoff/$$level $(CHECK_SIGNOFF_DIR)/$$level; done
+	ln -sfn ../signoff/lookup_slice_revb $(CHECK_SIGNOFF_DIR)/lookup_slice_revc
 	signoff run signoff/$*.toml --only parasitics,power -j $(SIGNOFF_JOBS) --out $(CHECK_SIGNOFF_DIR)/$*
 
 signoff-checks:
@@ -155,3 +167,8 @@ signoff-checks:
 # The same checks on the revision B runs, with their pending keys suffixed.
 signoff-checks-revb:
 	$(MAKE) --no-print-directory signoff-checks LEVEL_SUFFIX=_revb
+
+# Revision C's slice is revision B's, so its checks read the slice's revision B
+# run under the name lookup_slice_revc.
+signoff-checks-revc:
+	$(MAKE) --no-print-directory signoff-checks LEVEL_SUFFIX=_revc

@@ -1431,21 +1431,26 @@ A site takes 1.31 um2 and 4.86 um of row. The combinational spares and the
 tie cell are dont_touch, with every input on the site's tie net and their
 outputs open, so that repair and buffer removal leave them alone.
 
-A spare flop is a scan flop like any other. Its CLK is on the level's
-free-running clk net before the tree is built, so the tree builder puts it on
-a clock leaf like any other sink, and it is not dont_touch, since the tree
-builder stops on a dont_touch sink. Its SE is on scan_en, and the stitching
-after global placement puts it into a chain by location with the other flops
-of its clock domain. Only D is tied. In functional mode a spare flop loads 0
-at every clk edge, so QN is 1 from the first edge on. It has no reset and
+A spare flop is a scan flop like any other. Its CLK takes the clock net of
+a register near it before the tree is built, so that the tree builder puts
+it on that register's leaf. A flop of a group takes the clock of the nearest
+register of the group's stage (in the key builder, the first vector delay
+for the input group, the profile register for the profile group and the key
+register for the key group, and in the slice and the top, the result
+registers), and a grid flop that of the nearest register. It is not
+dont_touch, since the tree builder stops on a dont_touch sink. Its SE is on
+scan_en, and the stitching after global placement puts it into a chain by
+location with the other flops of its clock domain. Only D is tied.
+
+In functional mode a spare flop loads 0 at every edge that its leaf's clock
+gate passes, so QN is 1 from the first such edge on. It has no reset and
 drives nothing but the next scan input. In shift mode it is one more bit of
 its chain, and the scan shift simulation flushes every chain with it.
 
-A change that uses a spare flop changes neither the tree nor the chain order.
-Because the flop stays on an ungated leaf, its register is written in the
-RTL on the free-running clk, and equivalence then compares it register by
-register. The register may hold the inverse of its RTL value, since SDFH has
-only QN.
+A change that uses a spare flop changes neither the tree nor the chain
+order. Its register is written in the RTL on the clock of the leaf that the
+spare sits on, and equivalence then compares it register by register. The
+flop may hold the inverse of its RTL register, since SDFH has only QN.
 
 Count
 ~~~~~

@@ -8,7 +8,7 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 LEVEL_SUFFIX ?=
 SIM_DIR ?= $(BUILD)/simulation$(LEVEL_SUFFIX)
 SIM_LEVELS := lookup_slice key_builder atcam_top
-RTL_ROOT ?= $(if $(LEVEL_SUFFIX),$(BUILD)/eco/revb,$(ROOT))
+RTL_ROOT ?= $(if $(LEVEL_SUFFIX),$(BUILD)/eco/$(LEVEL_SUFFIX:_%=%),$(ROOT))
 export PENDING_SUFFIX = $(LEVEL_SUFFIX)
 
 lookup_slice_SIGNOFF ?= $(SIGNOFF_DIR)/lookup_slice$(LEVEL_SUFFIX)
