@@ -11,9 +11,11 @@ KEY_BYTES = 32
 SLICE_KEY_BITS = 160
 
 # REVISIONS
-REVISIONS = ("A", "B")
+REVISIONS = ("A", "B", "C")
 L4_ZERO_BIT = 224         # profile bit
 L4_FIRST_KEY_BIT = 224    # key bytes 28 to 31
+SHARE_BIT = 225           # profile bit
+SHARE_KEY_BYTE = 27
 
 # RING PACKET FIELDS
 OP_READ = 1
@@ -186,13 +188,15 @@ def unpack_profile(word):
 
 
 # KEY PATH
-def build_key(profile_word, data, sideband=0, revision="A"):
+def build_key(profile_word, data, sideband=0, revision="A", profile_id=0):
     key = 0
     for k, key_byte in enumerate(unpack_profile(profile_word)):
         if key_byte.enable:
             key |= field(data, 8 * key_byte.source, 8) << (8 * k)
-    if revision == "B" and sideband and field(profile_word, L4_ZERO_BIT, 1):
+    if revision != "A" and sideband and field(profile_word, L4_ZERO_BIT, 1):
         key = field(key, 0, L4_FIRST_KEY_BIT)
+    if revision == "C" and field(profile_word, SHARE_BIT, 1):
+        key = key & ~(0xFF << 8 * SHARE_KEY_BYTE) | profile_id << 8 * SHARE_KEY_BYTE
     return key
 
 
@@ -239,7 +243,7 @@ def search_row(codewords, skey, flip_on_uncorrectable=False, revision="A"):
         entry = unpack_entry(groups)
         if winner is None and entry_matches(entry, skey):
             winner = entry
-    if error and revision == "B":
+    if error and revision != "A":
         return 0, 1, 0, 0
     if winner is None:
         return 0, error, 0, 0
@@ -254,7 +258,8 @@ class AtcamModel:
     configuration has no reset either, so it is treated the same way until
     it is written. Revision "A" is the base design and "B" adds the two late
     changes: an uncorrectable row reads as a miss with error, and a non-first
-    fragment under profile bit 224 gets zero key bytes 28 to 31."""
+    fragment under profile bit 224 gets zero key bytes 28 to 31. Revision "C"
+    is revision B in which profile bit 225 puts the profile ID in key byte 27."""
 
     def __init__(self, revision="A"):
         assert revision in REVISIONS
@@ -286,7 +291,7 @@ class AtcamModel:
     def lookup(self, data, profile_id, sideband=0, flip_on_uncorrectable=False, revision=None):
         revision = revision or self.revision
         profile_word = self.profiles[profile_id]
-        key = build_key(profile_word or 0, data, sideband, revision)
+        key = build_key(profile_word or 0, data, sideband, revision, profile_id)
         results = []
         for table in range(TABLES):
             config_word = self.configs[table]
@@ -309,7 +314,7 @@ class AtcamModel:
 
     def trace(self, data, profile_id, sideband=0, revision=None):
         """Descriptor and row reached in every table, for the generator."""
-        key = build_key(self.profiles[profile_id] or 0, data, sideband, revision or self.revision)
+        key = build_key(self.profiles[profile_id] or 0, data, sideband, revision or self.revision, profile_id)
         reached = []
         for table in range(TABLES):
             skey = slice_key(self.configs[table] or 0, key)

@@ -169,6 +169,49 @@ def check_revision_b():
     assert (flagged.hit, flagged.error, flagged.index, flagged.pointer, flagged.unknown) == (1, 1, 17, 0xAAAA, 1)
 
 
+def check_revision_c():
+    # Key byte 27 from vector byte 50 (0xC3), key bytes 28 to 31 from vector
+    # bytes 40 to 43. Under bit 225 byte 27 is {2'b00, ID} in place of 0xC3.
+    key_bytes = [ProfileByte(0, 0)] * 27 + [ProfileByte(1, 50)] + [ProfileByte(1, 40 + k) for k in range(4)]
+    data = 0xC3 << (8 * 50) | 0x0BADCAFE << (8 * 40)
+    layout = pack_profile(key_bytes)
+    l4 = 0x0BADCAFE << 224
+    for reserved, sideband, profile_id, byte27, zeroed in ((0, 0, 42, 0xC3, 0), (2, 0, 42, 0x2A, 0),
+                                                           (2, 1, 63, 0x3F, 0), (3, 1, 21, 0x15, 1),
+                                                           (1, 1, 21, 0xC3, 1), (0xFFFFFFFD, 1, 0, 0xC3, 1)):
+        profile_word = layout | reserved << 224
+        key = (0 if zeroed else l4) | byte27 << 216
+        assert build_key(profile_word, data, sideband, "C", profile_id) == key
+        b_key = (0 if zeroed else l4) | 0xC3 << 216
+        assert build_key(profile_word, data, sideband, "B", profile_id) == b_key
+        assert build_key(profile_word, data, sideband, "A", profile_id) == l4 | 0xC3 << 216
+
+    # A disabled byte 27 still carries the ID under bit 225.
+    disabled = pack_profile(key_bytes[:27] + [ProfileByte(0, 50)] + key_bytes[28:], 2)
+    assert build_key(disabled, data, 0, "C", 7) == l4 | 7 << 216
+    assert build_key(disabled, data, 0, "B", 7) == l4
+
+    # Profiles 21 and 42 share table 0, whose row offset gathers key byte 27
+    # bits 0 and 1 (slice byte 0), and reach rows 101 and 102. Profile 43 has
+    # bit 225 clear and reads byte 0xC3, so row 103, as in revision B.
+    model = AtcamModel("C")
+    for profile_id, reserved in ((21, 2), (42, 2), (43, 0)):
+        assert load(model, layout | reserved << 224, 8, commit_word(KIND_PROFILE, address=profile_id)) == STATUS_OK
+    config = SliceConfig([27] + [0] * 19, [200] * 7)
+    assert load(model, pack_config(config), 5, commit_word(KIND_CONFIG)) == STATUS_OK
+    descriptor = Descriptor([0, 1, 0, 0, 0, 0, 0, 0], 0b11, 100, 1, 0)
+    assert load(model, pack_descriptor(descriptor), 4, commit_word(KIND_DESCRIPTOR)) == STATUS_OK
+    for row in (101, 102, 103):
+        rule = Entry(0, 0, row, row, 1)
+        for e in range(2):
+            assert load(model, entry_staging(rule), 12, commit_word(KIND_ENTRY, entry=e, address=row)) == STATUS_OK
+    for profile_id, row in ((21, 101), (42, 102), (43, 103)):
+        result = model.lookup(data, profile_id)[0]
+        assert (result.hit, result.error, result.index, result.unknown) == (1, 0, row, 0)
+    assert model.lookup(data, 43) == model.lookup(data, 43, revision="B")
+    assert model.lookup(data, 21, revision="B")[0].index == 103
+
+
 def check_ring():
     model = AtcamModel()
     assert access(model, OP_READ, ADDR_ID) == (STATUS_OK, ID_VALUE)
@@ -235,6 +278,7 @@ def main():
     check_secded()
     check_lookup()
     check_revision_b()
+    check_revision_c()
     check_ring()
     check_reset_timing()
     print("model self-test passed")
