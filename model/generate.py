@@ -41,7 +41,9 @@ class Program:
     """Ring blocks, lookup groups and expected results of one bench run.
 
     A run of revision A also records what revision B expects of each lookup,
-    and writes the results that differ into its revb_NAME_delta.hex."""
+    and writes the results that differ into its revb_NAME_delta.hex. A run of
+    revision A or B records what revision C expects as well, and writes the
+    results that differ from revision B's into its revc_NAME_delta.hex."""
 
     def __init__(self, name, states, revision="A"):
         self.name = name
@@ -51,6 +53,7 @@ class Program:
         self.lookups = []
         self.expected = []
         self.expected_b = []
+        self.expected_c = []
         self.partly = set()      # (lookup, table) that reach a partly written row
 
     # RING
@@ -88,6 +91,8 @@ class Program:
         self.expected.append(results)
         if self.revision == "A":
             self.expected_b.append([model.lookup(data, profile, sideband, revision="B") for model in models])
+        if self.revision != "C":
+            self.expected_c.append([model.lookup(data, profile, sideband, revision="C") for model in models])
         return results
 
     def lookup_partly(self, model, data, profile, sideband=0):
@@ -104,6 +109,8 @@ class Program:
                     memory[row] = encode(0)
         results = clean.lookup(data, profile, sideband)
         self.expected[-1] = [results]
+        if self.revision != "C":
+            self.expected_c[-1] = [clean.lookup(data, profile, sideband, revision="C")]
         self.partly.update((len(self.expected) - 1, t) for t in range(TABLES) if zero[t].unknown)
         return zero, results
 
@@ -129,15 +136,20 @@ class Program:
         write_hex(self.name + "_meta.hex", header,
                   ["{:08x}".format(v) for v in (self.states, len(self.lookups), len(self.ring))])
         if self.revision == "A":
-            write_hex("revb_" + self.name + "_delta.hex", header + ", revision B changes", self.delta_lines())
+            write_hex("revb_" + self.name + "_delta.hex", header + ", revision B changes",
+                      self.delta_lines(self.expected, self.expected_b))
+        if self.revision != "C":
+            before = self.expected_b if self.revision == "A" else self.expected
+            write_hex("revc_" + self.name + "_delta.hex", header + ", revision C changes",
+                      self.delta_lines(before, self.expected_c))
 
-    def delta_lines(self):
-        """Count, then each expect line whose revision B result differs, with its line number."""
+    def delta_lines(self, before, after):
+        """Count, then each expect line whose result differs after the change, with its line number."""
         lines = []
-        for n, (results, results_b) in enumerate(zip(self.expected, self.expected_b)):
-            for state, (result, result_b) in enumerate(zip(results, results_b)):
-                if result != result_b:
-                    words = "".join("{:08x}".format(encode_result(r)) for r in reversed(result_b))
+        for n, (results, results_after) in enumerate(zip(before, after)):
+            for state, (result, result_after) in enumerate(zip(results, results_after)):
+                if result != result_after:
+                    words = "".join("{:08x}".format(encode_result(r)) for r in reversed(result_after))
                     lines.append("{:08x}{}".format(n * self.states + state, words))
         return ["{:08x}".format(len(lines))] + lines
 
@@ -1212,6 +1224,14 @@ RANDOM_PROFILES = 6
 
 
 def keys(base, rng):
+    del base
+    program = Program("keys", 1)
+    model = start(program)
+    key_readout(program, model, rng)
+    return program
+
+
+def key_readout(program, model, rng):
     """The result index of every table reads out six gathered slice key bits.
 
     Descriptor 0 gathers bits 5:0 of slice byte 0 into rows 0 to 63, and
@@ -1223,8 +1243,6 @@ def keys(base, rng):
     Profile j first takes key byte k from vector byte (k + j) mod 64, so each
     input of each key byte's crossbar is seen at 0 and 1 in every bit. Six
     random profiles with disabled bytes then replace profiles 0 to 5."""
-    del base
-    program = Program("keys", 1)
     low = pack_descriptor(Descriptor(list(range(6)) + rng.sample(range(8, 160), 2), 0x3F, 0, 1, 0))
     high = pack_descriptor(Descriptor(list(range(18, 24)) + rng.sample(range(160), 2), 0x3F, 64, 1,
                                       random_bits(rng, 47)))
@@ -1241,7 +1259,6 @@ def keys(base, rng):
         positions[phase % 7] = 8
         return pack_config(SliceConfig(selects, positions))
 
-    model = start(program)
     for j in range(PROFILES):
         program.load(model, pack_profile([ProfileByte(1, (k + j) % 64) for k in range(32)]), 8,
                      commit_word(KIND_PROFILE, address=j))
@@ -1313,7 +1330,6 @@ def keys(base, rng):
             read_out(random_bits(rng, 512), rng.randrange(RANDOM_PROFILES), seen)
         program.end_group()
     assert len({b for b, s, _ in seen if s is None}) > 64
-    return program
 
 
 def entry_reset(base, rng):
@@ -1709,6 +1725,144 @@ def revb_l4(base, rng):
     return program
 
 
+# REVISION C
+# Profile ID: (bit 225, bit 224, key byte 27 enabled in the layout)
+SHARED_PROFILES = {21: (1, 1, 1), 42: (1, 0, 1), 63: (1, 1, 1), 0: (1, 0, 1), 51: (1, 0, 1), 39: (1, 1, 0),
+                   12: (0, 1, 1), 48: (0, 0, 1), 24: (0, 1, 0)}
+SHARED_ROWS = (16, 80, 144, 208)
+ID_SLICE_BYTE = (4, 9, 14, 19)    # slice byte that carries key byte 27 in each table
+ID_GATHER = ((0, 1, 2, 3), (4, 5, 6, 7), (7, 5, 3, 1), (6, 4, 2, 0))   # key byte 27 bits in each row offset
+L4_VECTOR_BYTE = 40               # key bytes 28 to 31 come from vector bytes 40 to 43
+ID_VECTOR_BYTE = 50               # crossbar source of key byte 27
+
+
+def revc_share(base, rng):
+    """Profiles that share one table under profile bit 225, then the steps of
+    keys, drawn from the random source of keys, so that revision C repeats
+    that run within this one."""
+    del base
+    program = Program("revc_share", 1, "C")
+    model = start(program)
+    shared_table(program, model, rng)
+    key_readout(program, model, run_random("keys"))
+    return program
+
+
+def shared_table(program, model, rng):
+    """Nine profiles with one layout, six of them with bit 225 set, so that
+    every table tells them apart by key byte 27 alone. Each table gathers four
+    bits of key byte 27 into its row offset, and together they read all eight.
+    Entry 0 of each of the 16 rows holds the vector's L4 value and entry 1
+    zero, so the index gives the row and tells whether bit 224 and the
+    sideband zeroed key bytes 28 to 31. Byte 27 of the layout is enabled in
+    seven profiles, so that a crossbar byte left on shows. Lookups run back to
+    back with every ordered pair of profiles, and those with bit 225 clear are
+    checked against revision B. Blocks 1 and 2 move profile 42 out of the
+    shared table and profile 12 into it, and back."""
+    l4 = 0
+    for k in range(4):
+        l4 |= rng.randrange(1, 256) << (8 * k)
+    others = [b for b in range(64) if b not in range(L4_VECTOR_BYTE, L4_VECTOR_BYTE + 4) and b != ID_VECTOR_BYTE]
+    sources = rng.sample(others, 27)
+    layout = [ProfileByte(1, s) for s in sources] + [ProfileByte(1, ID_VECTOR_BYTE)]
+    layout += [ProfileByte(1, L4_VECTOR_BYTE + k) for k in range(4)]
+    profiles = {}
+    for pid, (share, zero_l4, enabled) in SHARED_PROFILES.items():
+        key_bytes = list(layout)
+        key_bytes[27] = ProfileByte(enabled, ID_VECTOR_BYTE)
+        reserved = random_bits(rng, 32) & ~3 | share << 1 | zero_l4
+        profiles[pid] = pack_profile(key_bytes, reserved)
+
+    for pid in sorted(profiles):
+        program.load(model, profiles[pid], 8, commit_word(KIND_PROFILE, address=pid))
+    values = []
+    for t in range(TABLES):
+        order = [28 + (j + t) % 4 for j in range(4)]
+        selects = order + [rng.randrange(27) for _ in range(16)]
+        selects[ID_SLICE_BYTE[t]] = 27
+        program.load(model, pack_config(SliceConfig(selects, [200] * 7)), 5, commit_word(KIND_CONFIG, t))
+        positions = [8 * ID_SLICE_BYTE[t] + b for b in ID_GATHER[t]] + [rng.randrange(160) for _ in range(4)]
+        descriptor = Descriptor(positions, 0x0F, SHARED_ROWS[t], 1, random_bits(rng, 47))
+        program.load(model, pack_descriptor(descriptor), 4, commit_word(KIND_DESCRIPTOR, t, address=0))
+        values.append(sum(field(l4, 8 * (byte - 28), 8) << (8 * j) for j, byte in enumerate(order)))
+
+    # Rows: entry 0 of every row of a table is staged once, and word 10 with
+    # the pointer and index is written again for each row.
+    for t in range(TABLES):
+        for e, stored in enumerate((values[t], 0)):
+            for offset in range(16):
+                rule = Entry(stored, 0xFFFFFFFF, random_bits(rng, 16), 128 * t + 2 * offset + e + 1, 1)
+                command = commit_word(KIND_ENTRY, t, e, SHARED_ROWS[t] + offset, keep=1)
+                if offset == 0:
+                    program.load(model, entry_staging(rule), 12, command)
+                else:
+                    program.write(model, ADDR_STAGE + 10, stage_words(entry_staging(rule), 12)[10])
+                    program.write(model, ADDR_COMMIT, command)
+    program.end_block()
+
+    def vector():
+        data = random_bits(rng, 512)
+        return data & ~(0xFFFFFFFF << 8 * L4_VECTOR_BYTE) | l4 << 8 * L4_VECTOR_BYTE
+
+    seen = set()
+    changed = []
+
+    def look(pid, sideband, data):
+        results = program.lookup([model], data, pid, sideband)
+        assert clean_results(results)
+        word = model.profiles[pid]
+        share, zero_l4, enabled = field(word, 225, 1), field(word, 224, 1), field(word, 7 * 27 + 6, 1)
+        id_byte = pid if share else field(data, 8 * ID_VECTOR_BYTE, 8) * enabled
+        for t, result in enumerate(results[0]):
+            offset = sum(field(id_byte, b, 1) << i for i, b in enumerate(ID_GATHER[t]))
+            index = 128 * t + 2 * offset + (sideband & zero_l4) + 1
+            assert (result.hit, result.error, result.index) == (1, 0, index)
+        before = model.lookup(data, pid, sideband, revision="B")
+        if not share:
+            assert results[0] == before
+        changed.append(results[0] != before)
+        seen.add((pid, share, sideband))
+        return results[0]
+
+    def tour(items):
+        """Every ordered pair of items back to back, once each."""
+        edges = {a: [b for b in items if b != a] for a in items}
+        stack = [items[0]]
+        walk = []
+        while stack:
+            if edges[stack[-1]]:
+                stack.append(edges[stack[-1]].pop())
+            else:
+                walk.append(stack.pop())
+        return walk[::-1]
+
+    # Group 0: one vector under every profile, with the sideband clear and
+    # set, then every ordered pair of profiles back to back.
+    ids = sorted(profiles)
+    for sideband in (0, 1):
+        data = vector()
+        results = [look(pid, sideband, data) for pid in ids]
+        shared = [r for pid, r in zip(ids, results) if SHARED_PROFILES[pid][0]]
+        assert len({tuple(r) for r in shared}) == len(shared)
+    for n, pid in enumerate(tour(ids)):
+        look(pid, (n + n // 5) % 2, vector())
+    program.end_group()
+    assert {(pid, sideband) for pid, _, sideband in seen} == {(pid, s) for pid in ids for s in (0, 1)}
+
+    # Blocks 1 and 2, each followed by every profile at both sideband levels
+    moved = {42: profiles[42] & ~(1 << 225), 12: profiles[12] | 1 << 225}
+    for words in (moved, {pid: profiles[pid] for pid in moved}):
+        for pid, word in sorted(words.items()):
+            program.load(model, word, 8, commit_word(KIND_PROFILE, address=pid))
+        program.end_block()
+        for sideband in (0, 1):
+            for n, pid in enumerate(ids[sideband:] + ids[:sideband]):
+                look(pid, (sideband + n) % 2, vector())
+        program.end_group()
+    assert {(pid, share) for pid, share, _ in seen} >= {(42, 0), (12, 1)}
+    print("revc_share: {} of {} lookups answer otherwise in revision B".format(sum(changed), len(changed)))
+
+
 def run_random(name):
     return random.Random("{}-{}".format(SEED, name))
 
@@ -1718,7 +1872,7 @@ def main():
     names = sys.argv[1:]
     base = Base(random.Random(SEED))
     runs = (workload, rewrite, clk_reset, ring_reset, ordering, errors, registers, ecc_sweep, ecc_mask, keys, scan,
-            entry_reset, revb_ecc, revb_l4)
+            entry_reset, revb_ecc, revb_l4, revc_share)
     for run in runs:
         if names and run.__name__ not in names:
             continue
