@@ -1749,9 +1749,9 @@ def revc_share(base, rng):
 
 
 def shared_table(program, model, rng):
-    """Nine profiles with one layout, six of them with bit 225 set, so that
-    every table tells them apart by key byte 27 alone. Each table gathers four
-    bits of key byte 27 into its row offset, and together they read all eight.
+    """Nine profiles with one layout, six of them with bit 225 set, which the
+    tables tell apart by key byte 27 alone. Each table gathers four bits of
+    key byte 27 into its row offset, and together they read all eight.
     Entry 0 of each of the 16 rows holds the vector's L4 value and entry 1
     zero, so the index gives the row and tells whether bit 224 and the
     sideband zeroed key bytes 28 to 31. Byte 27 of the layout is enabled in
@@ -1786,8 +1786,8 @@ def shared_table(program, model, rng):
         program.load(model, pack_descriptor(descriptor), 4, commit_word(KIND_DESCRIPTOR, t, address=0))
         values.append(sum(field(l4, 8 * (byte - 28), 8) << (8 * j) for j, byte in enumerate(order)))
 
-    # Rows: entry 0 of every row of a table is staged once, and word 10 with
-    # the pointer and index is written again for each row.
+    # Rows: each entry of a table is staged once, and only word 10, which
+    # holds the pointer and index, is written again for each row.
     for t in range(TABLES):
         for e, stored in enumerate((values[t], 0)):
             for offset in range(16):
