@@ -74,10 +74,20 @@ revision_b_group() {
   done
 }
 
+# REVISION C: its copy, lock, design and bench of the key builder and top, and
+# mutants and coverage of the key builder, the one level that it changes
+revision_c_group() {
+  check eco-rtl-revc make eco-rtl-revc || return
+  check bench-key_builder_revc signoff_run bench-key_builder_revc signoff/key_builder_revc.toml \
+    --only lock,design,bench,mutants,coverage -j 3 --out "$CI_DIR/signoff/key_builder_revc.function"
+  check bench-atcam_top_revc signoff_run bench-atcam_top_revc signoff/atcam_top_revc.toml \
+    --only lock,design,bench -j 2 --out "$CI_DIR/signoff/atcam_top_revc.bench"
+}
+
 function_group &
 flow_group &
 synthesis_group &
-revision_b_group &
+{ revision_b_group; revision_c_group; } &
 wait
 
 passed=0
