@@ -135,18 +135,22 @@ order. res_valid is 1 in that cycle and 0 in cycles that carry no result.
 The parser drives lfv_sideband to 1 with a non-first fragment and to 0 with
 every other lookup, in both revisions. The bit is read only with lfv_valid.
 
-Two revisions are specified. Revision A (base) is the design as frozen, and
-revision B adds the two late changes of the key partitioner specification
-(Late changes (revision B)). They differ only in rules 1 and 8 below.
+Three revisions are specified. Revision A (base) is the design as frozen,
+revision B adds the first two late changes of the key partitioner
+specification (Late changes (revisions B and C)), and revision C adds the
+third to revision B. They differ only in rules 1 and 8 below, and revision C
+differs from revision B only in rule 1.
 
 The lookup proceeds as follows.
 
 1. The profile entry ``P = profile[lfv_profile]`` is read. For each key byte k
    (0 to 31), ``key[8k+7:8k] = P[7k+6] ? lfv_data byte P[7k+5:7k] : 0``.
    Profile bits 224 to 255 are reserved and stored. In revision A (base) none
-   of them affects a lookup. In revision B, when lfv_sideband is 1 and P[224]
-   is 1, key bytes 28 to 31 (key[255:224]) are 0. Bits 225 to 255 affect no
-   lookup in either revision.
+   of them affects a lookup. In revisions B and C, when lfv_sideband is 1 and
+   P[224] is 1, key bytes 28 to 31 (key[255:224]) are 0. In revision C, when
+   P[225] is 1, key byte 27 (key[223:216]) is {2'b00, lfv_profile} of the same
+   lookup in place of the byte above, whatever P[195]. Bits 226 to 255 affect
+   no lookup in any revision.
 2. Each table t then uses its own slice configuration C. For each slice key
    byte j (0 to 19), ``skey[8j+7:8j] = key byte C.byte_select[j]``, giving a
    160-bit slice key.
@@ -244,12 +248,16 @@ address, group g in memory 3e + g.
 Profile entry (256 bits, 64 entries, one 64x256 memory): bits 7k+6 : 7k hold
 {enable, source byte[5:0]} of key byte k, bits 255:224 are reserved and are
 written with the rest. Bit 224 zeroes key bytes 28 to 31 of a non-first
-fragment in revision B (Lookups, rule 1) and is ignored in revision A (base).
-Bits 225 to 255 are ignored in both. Software writes the reserved bits as 0 in
-both revisions and sets bit 224 only in a profile whose non-first fragments
-are to lose their L4 bytes in revision B. A configuration that works in
-revision A with other values there can zero the L4 bytes of some lookups in
-revision B.
+fragment in revisions B and C (Lookups, rule 1) and is ignored in revision A
+(base). Bit 225 puts the profile ID in key byte 27 in revision C, so that
+profiles can share a table, and is ignored in revisions A and B. Bits 226 to
+255 are ignored in all three. Software writes the reserved bits as 0, and
+sets bit 224 only in a profile whose non-first fragments are to lose their L4
+bytes and bit 225 only in a revision C profile that shares a table. Bit 225 is
+written as 0 in revisions A and B, so their configurations carry over to
+revision C. A configuration that works in revision A with other values there
+can zero the L4 bytes of some lookups in revision B, and can change key byte
+27 in revision C.
 
 SEC-DED code
 ------------

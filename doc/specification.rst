@@ -1389,28 +1389,37 @@ our own mean register arrival at FF, since their trees scale like ours.
 - At FF the same checks are made with 500 ps replaced by our mean register
   arrival at FF.
 
-Late changes (revision B)
--------------------------
+Late changes (revisions B and C)
+--------------------------------
 
-Two functional changes were made after netlist freeze. The frozen design is
-revision A (base), and revision B is revision A with both changes. Revision A
-stays exactly as make rebuilds it from the committed RTL and scripts, and
-revision B is made beside it.
+Three functional changes were made after netlist freeze. The frozen design is
+revision A (base), revision B is revision A with the first two changes, and
+revision C is revision B with the third. Revision A stays exactly as make
+rebuilds it from the committed RTL and scripts, and revisions B and C are made
+beside it.
 
-- The RTL changes are kept as patches in eco/revb/, one for each changed
-  module, with the bench's own patch beside them. ``make eco-rtl`` copies rtl/,
-  tb/, sim/ and constraints/ to build/eco/revb/ and applies the patches there.
-  ``make lookup_slice-revb-synth`` and ``make key_builder-revb-synth``
-  synthesize that copy into flow variant revb. The resynthesized netlist is
-  the reference for equivalence, register by register.
+- The RTL changes are kept as patches in eco/revb/ and eco/revc/, one for each
+  changed module, with the bench's own patch beside them. ``make eco-rtl``
+  copies rtl/, tb/, sim/ and constraints/ to build/eco/revb/ and applies
+  revision B's patches there, and ``make eco-rtl-revc`` makes build/eco/revc/
+  with revision B's patches followed by revision C's. ``make
+  lookup_slice-revb-synth``, ``make key_builder-revb-synth`` and ``make
+  key_builder-revc-synth`` synthesize those copies into flow variants revb and
+  revc. The resynthesized netlist is the reference for equivalence, register
+  by register.
 - A Tcl script edits the routed revision A database of each changed level. It
   adds or resizes at most 300 cells and moves at most 1% of the cells. Macros,
   pins, the power grid and the clock tree stay as they are, and new flops join
   existing clock-gate leaves and scan chains.
+- Revision C's change is made on revision B's routed key builder database by
+  reconnecting spare cells that the base layout holds. No cell is added,
+  removed, resized or moved, and the base layers stay as they are.
 - Each level has its own sign-off configuration for revision B
-  (lookup_slice_revb, key_builder_revb and atcam_top_revb) with the same
-  locked limits as revision A. The top's own logic is the same in both
-  revisions, and its revision B holds the revision B partitions.
+  (lookup_slice_revb, key_builder_revb and atcam_top_revb) and the key builder
+  and top for revision C (key_builder_revc and atcam_top_revc), all with the
+  same locked limits as revision A. The top's own logic is the same in every
+  revision, and each top revision holds its own partitions. The slice of
+  revision C is revision B's.
 
 Each change is placed where revision A held a reserve for it, and spends one
 two-input gate of delay there.
@@ -1432,6 +1441,13 @@ two-input gate of delay there.
      - edges 0 to 2
      - 1 port buffer, 2 scan flops, 2 inverters, 1 NAND2, 4 AND2
      - The profile register's inputs, behind the profile memory's read
+   * - key_builder (revision C): key byte 27 carries the profile ID under
+       profile bit 225
+     - edges 0 to 3
+     - None. The RTL needs 12 flops and 13 two-input gates, taken from the
+       spare cells.
+     - Spare scan flops on the free-running clk leaf and spare gates near the
+       profile memory's outputs and the key register
 
 The hold passes of the ECO stage follow each script, at FF and then at SS,
 and their buffers count with the script's cells.
@@ -1524,10 +1540,59 @@ builder's revision A view, and the top's hold repair padded the other 519
 vector inputs but not this one. Revision B's top therefore runs the ECO
 stage's hold passes again with the revision B views.
 
+Profile ID in key byte 27
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision C, when bit 225 of the profile entry read for a lookup is 1, key
+byte 27 (key_data[223:216]) is {2'b00, lfv_profile} of the same lookup in
+place of the crossbar's byte. Profiles that share one layout can then share
+one table, and its entries tell them apart by key byte 27 alone. With bit 225
+at 0 the key is revision B's, and the L4 rule of revision B applies to bytes
+28 to 31 as before. Revisions A and B ignore bit 225 and software writes it as
+0 there, so their configurations carry over unchanged.
+
+The profile ID travels beside the vector through two new registers. Both run
+on the free-running clock, because the layout takes them from spare scan
+flops on the ungated clk leaf, which cannot be moved to a gated leaf. They
+need no enable, since every lookup moves one stage in every cycle and the
+input register holds the ID between lookups. Whenever a valid lookup reaches
+edge 1 or 2, the register there holds that lookup's own ID, also with lookups
+back to back. In an idle cycle they take values that the key register, gated
+by delay2_valid, never captures. A profile write takes an edge 1 slot without
+a valid vector, so the memory read that shared_profile takes in that slot
+belongs to no lookup. Like the vector registers, neither has a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Edge
+     - Clock
+     - Input
+   * - delay1_profile[5:0]
+     - 1
+     - clk, free-running
+     - input_profile
+   * - shared_profile[5:0]
+     - 2
+     - clk, free-running
+     - read data bit 225 ? delay1_profile : 0
+
+The enable of key byte 27 in the profile register (bit 195) takes read data
+bit 195 and not bit 225, so the crossbar gives 0 in byte 27 when the profile
+shares a table. Key bits 216 to 221 before the key register are the
+crossbar's bits ORed with shared_profile, and bits 222 and 223 stay the
+crossbar's.
+
+The ID stage and the enable of byte 27 start from the profile memory's read,
+as the L4 rule does, with several hundred picoseconds to spare. The six
+crossbar paths into key_data[221:216] gain one OR2 at the key register, and
+their setup slack in revision B's routed database must cover it.
+
 Verification
 ~~~~~~~~~~~~
 
-Revision B is checked as revision A is, and in addition:
+Revisions B and C are checked as revision A is, and in addition:
 
 - equivalence of the edited netlist against the netlist resynthesized from the
   patched RTL. That netlist takes the changed module from the synthesis of the
@@ -1539,8 +1604,16 @@ Revision B is checked as revision A is, and in addition:
   results. The sign-off command takes at most twelve runs, so the steps of
   ecc_sweep and ecc_mask run inside revb_ecc, after its own, and not as runs
   of their own.
+- for revision C, the same runs checked against revision C's results, with
+  revc_share in place of keys. revc_share shares one table among nine
+  profiles of one layout, six of them with bit 225 set and some with bit 224,
+  issues every ordered pair of them back to back, moves bit 225 in two
+  rewrites and then repeats every step of keys. Every lookup with bit 225
+  clear is checked against revision B's model. The key builder's own bench
+  adds a revc_share run with idle cycles between lookups and bit 225 rewritten
+  in one idle cycle between lookups.
 - a [frozen] comparison of each edited database against revision A's routed
-  database
+  database, and for revision C against revision B's, base layers included
 - the scan shift simulation through the chains that took the new flops
 
 Test

@@ -26,7 +26,8 @@ release 1.1 (364fb72), whose partitions passed and whose top stood open on
 its ir 'tool:' rows (runs/signoff_release_1_1.rst). Release 1.0, at 482.760
 x 241.380 um, is commit 2d67e2d. RTL is frozen at 1a2ecc4 (specification,
 RTL freeze), and the two late changes are made as revision B by scripts on
-the routed revision A databases (specification, Late changes (revision B)).
+the routed revision A databases (specification, Late changes (revisions B
+and C)).
 
 Both columns come from the release runs. Top figures rest on the partitions'
 views and the typical-only SRAM models, and are estimates. Flat figures read
@@ -243,7 +244,8 @@ side by side:
 
 - `signoff run --only lock,design,bench,mutants,coverage` on every level;
 - `make eco-rtl` and `signoff run --only lock,design,bench` on the three
-  revision B configurations;
+  revision B configurations, then `make eco-rtl-revc` and the same on
+  key_builder_revc, with mutants and coverage, and on atcam_top_revc;
 - lookup_slice from RTL through global placement, failing on an
   unconstrained endpoint, an SDC line that matches nothing, an illegal macro
   or an unconnected supply, then `scripts/check_floorplan.tcl` on it;
