@@ -613,8 +613,11 @@ spacing of both partitions were found sound.
        margin, and 12 to 18 paths may need a delay cell, against 6
        budgeted.
      - low
-     - The count budgets up to 18 delay cells for revision C, and every
-       site holds a delay cell and a buffer, 40 of each in the key builder.
+     - Spare flops take the clock of a register of their own stage, so
+       revision C's registers sit on the leaves of the vector delays beside
+       them, as revision B's do. The count still budgets up to 18 delay
+       cells, and every site holds a delay cell and a buffer, 40 of each in
+       the key builder.
      - Run key_builder_revc, hold at FF and SS
    * - R50
      - The top's write staging had 4 sites (32 gates, 4 flops) against one
