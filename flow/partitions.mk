@@ -44,7 +44,7 @@ REPORT_ODB ?= 6_final.odb
 # LEVEL TARGETS
 define partition_flow
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-timing $(1)-congestion $(1)-picture $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-timing $(1)-congestion $(1)-picture $(1)-spares-picture $(1)-clean
 
 $(1)-synth:
 	$$(call orfs,$(1),$$(FLOW_VARIANT),$$(SYNTH_DONT_USE)) synth
@@ -68,6 +68,12 @@ $(1)-picture:
 	$$(call run_tcl,$(1),$$(FLOW_VARIANT),picture,3_place.odb,3_place.sdc)
 	$$(PYTHON_EXE) $$(ROOT)/flow/common/picture.py \
 		$$(BUILD)/flow/$(1)/reports/asap7/$(1)/$$(FLOW_VARIANT)/picture.boxes $$(ROOT)/runs/$(1)_placement.png 700
+
+# Final layout with the spare cells marked, for runs/.
+$(1)-spares-picture:
+	$$(call run_tcl,$(1),$$(FLOW_VARIANT),picture,6_final.odb,6_final.sdc,spares)
+	$$(PYTHON_EXE) $$(ROOT)/flow/common/picture.py \
+		$$(BUILD)/flow/$(1)/reports/asap7/$(1)/$$(FLOW_VARIANT)/spares.boxes $$(ROOT)/runs/$(1)_spares.png 700
 
 # CLOCK TREE, ROUTING AND GDS
 .PHONY: $(1)-cts $(1)-route $(1)-final $(1)-clock-report $(1)-corner-timing $(1)-layout-picture

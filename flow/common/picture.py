@@ -12,7 +12,11 @@ COLOURS = {
     "group1": 0xf0a020,
     "group2": 0x40b040,
     "pin": 0x000000,
+    "spare": 0xd000d0,
 }
+# A spare site is one row high, so each spare is drawn as a 3 um square
+# about its centre to show at the picture's scale.
+SPARE_MARK = 1.5
 
 boxes_file, png_file = sys.argv[1], sys.argv[2]
 longest = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
@@ -32,6 +36,8 @@ with open(boxes_file) as boxes:
         if category == "die":
             top.shapes(layers[category]).insert(db.DPath([shape.p1, db.DPoint(shape.right, shape.bottom), shape.p2,
                                                           db.DPoint(shape.left, shape.top), shape.p1], 0.3))
+        elif category == "spare":
+            top.shapes(layers[category]).insert(db.DBox(shape.center(), shape.center()).enlarged(SPARE_MARK, SPARE_MARK))
         else:
             top.shapes(layers[category]).insert(shape)
 

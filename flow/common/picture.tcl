@@ -26,6 +26,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     box $output macro [$inst getBBox]
+  } elseif {[string match spare_* [$inst getName]]} {
+    box $output spare [$inst getBBox]
   } elseif {[dict exists $category $inst]} {
     box $output [dict get $category $inst] [$inst getBBox]
   } elseif {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
