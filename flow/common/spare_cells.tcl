@@ -180,6 +180,8 @@ if {$scan_enable_net eq "NULL"} {
   utl::error FLW 943 "spare cells: scan_en has no net"
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+set untouched {}
+set tie_nets {}
 
 foreach site $sites {
   lassign $site name point
@@ -192,7 +194,7 @@ foreach site $sites {
   [$tie findITerm L] connect $low
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
-  $tie setDoNotTouch 1
+  lappend untouched $tie
   set x [expr {$x + [$tie_master getWidth]}]
 
   foreach {kind master_name inputs} $spare_kinds {
@@ -213,13 +215,23 @@ foreach site $sites {
       [$inst findITerm CLK] connect $clock
       [$inst findITerm SE] connect $scan_enable_net
     } else {
-      $inst setDoNotTouch 1
+      lappend untouched $inst
     }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     set x [expr {$x + [$master getWidth]}]
   }
-  $low setDoNotTouch 1
+  lappend tie_nets $low
+}
+
+# DONT TOUCH
+# Supplies first, since odb connects no pin of a dont_touch cell.
+global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
+foreach net $tie_nets {
+  $net setDoNotTouch 1
 }
 
 puts "Spare cells: [llength $sites] sites, [expr {[llength $sites] * ([llength $spare_kinds] / 3 + 1)}] cells"
