@@ -68,7 +68,12 @@ proc stitch {chain flops} {
   set previous [port_net "scan_in\[$chain\]"]
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
-    set previous [[$inst findITerm QN] getNet]
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $previous
+    }
   }
   if {[llength [$previous getITerms]] > 1} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer$chain"]
