@@ -613,11 +613,13 @@ spacing of both partitions were found sound.
        margin, and 12 to 18 paths may need a delay cell, against 6
        budgeted.
      - low
-     - Spare flops take the clock of a register of their own stage, so
-       revision C's registers sit on the leaves of the vector delays beside
-       them, as revision B's do. The count still budgets up to 18 delay
-       cells, and every site holds a delay cell and a buffer, 40 of each in
-       the key builder.
+     - Spare flops stay on the free-running clk, since a spare flop on a
+       gated leaf is left undecided by equivalence (run spare_cells), but
+       on leaves of their own that the leaf balance pads into the window of
+       every other register, so that the skew to the gated registers beside
+       them is that of any two leaves. The count still budgets up to 18
+       delay cells, and every site holds a delay cell and a buffer, 40 of
+       each in the key builder.
      - Run key_builder_revc, hold at FF and SS
    * - R50
      - The top's write staging had 4 sites (32 gates, 4 flops) against one

@@ -1431,26 +1431,28 @@ A site takes 1.31 um2 and 4.86 um of row. The combinational spares and the
 tie cell are dont_touch, with every input on the site's tie net and their
 outputs open, so that repair and buffer removal leave them alone.
 
-A spare flop is a scan flop like any other. Its CLK takes the clock net of
-a register near it before the tree is built, so that the tree builder puts
-it on that register's leaf. A flop of a group takes the clock of the nearest
-register of the group's stage (in the key builder, the first vector delay
-for the input group, the profile register for the profile group and the key
-register for the key group, and in the slice and the top, the result
-registers), and a grid flop that of the nearest register. It is not
-dont_touch, since the tree builder stops on a dont_touch sink. Its SE is on
-scan_en, and the stitching after global placement puts it into a chain by
-location with the other flops of its clock domain. Only D is tied.
+A spare flop is a scan flop like any other, clocked from the free-running
+clk. The tree gives spare flops leaves of their own: they are grouped as
+free-running registers are, and each group's spreading buffer hangs on a
+stand-in at the nearest branch buffer, so that they see the same stages as
+every register and the leaf balance pads them into the window. A spare flop
+is not dont_touch, since the tree builder stops on a dont_touch sink. Its SE
+is on scan_en, and the stitching after global placement puts it into a chain
+by location with the other flops of its clock domain. Only D is tied.
 
-In functional mode a spare flop loads 0 at every edge that its leaf's clock
-gate passes, so QN is 1 from the first such edge on. It has no reset and
-drives nothing but the next scan input. In shift mode it is one more bit of
-its chain, and the scan shift simulation flushes every chain with it.
+A spare flop is not put on a gated leaf. Behind a closed gate it would hold
+its state, and a register that holds a state of its own with no counterpart
+in the synthesized netlist is left undecided by equivalence (30 of the
+slice's 44 spare flops on gated leaves in the run spare_cells). On clk it
+loads 0 at every edge in functional mode, so QN is 1 from the first edge on.
+It has no reset and drives nothing but the next scan input. In shift mode it
+is one more bit of its chain, and the scan shift simulation flushes every
+chain with it.
 
 A change that uses a spare flop changes neither the tree nor the chain
-order. Its register is written in the RTL on the clock of the leaf that the
-spare sits on, and equivalence then compares it register by register. The
-flop may hold the inverse of its RTL register, since SDFH has only QN.
+order. Its register is written in the RTL on the free-running clk, and
+equivalence then compares it register by register. The flop may hold the
+inverse of its RTL register, since SDFH has only QN.
 
 Count
 ~~~~~
@@ -1580,9 +1582,8 @@ two-input gate of delay there.
      - edges 0 to 3
      - None. The RTL needs 12 flops and 13 two-input gates, taken from the
        spare cells.
-     - Spare scan flops on the first vector delay's and the profile
-       register's leaves, and spare gates near the profile memory's outputs
-       and the key register
+     - Spare scan flops on the free-running clk and spare gates near the
+       profile memory's outputs and the key register
 
 The hold passes of the ECO stage follow each script, at FF and then at SS,
 and their buffers count with the script's cells.
@@ -1686,14 +1687,16 @@ at 0 the key is revision B's, and the L4 rule of revision B applies to bytes
 28 to 31 as before. Revisions A and B ignore bit 225 and software writes it as
 0 there, so their configurations carry over unchanged.
 
-The profile ID travels beside the vector through two new registers, on the
-clock gates of the vector delays beside them, as revision B's sideband does.
-The layout takes them from spare scan flops that sit on those gates' leaves
-(Spare cells), since a spare cannot move to another leaf. Whenever a valid
-lookup reaches edge 1 or 2, the register there holds that lookup's own ID,
-also with lookups back to back. A profile write takes an edge 1 slot without
-a valid vector, so delay2's gate passes no edge for it. Like the vector
-registers, neither has a reset.
+The profile ID travels beside the vector through two new registers. Both run
+on the free-running clock, because the layout takes them from spare scan
+flops, which are clocked from clk (Spare cells). They need no enable, since
+every lookup moves one stage in every cycle and the input register holds the
+ID between lookups. Whenever a valid lookup reaches edge 1 or 2, the register
+there holds that lookup's own ID, also with lookups back to back. In an idle
+cycle they take values that the key register, gated by delay2_valid, never
+captures. A profile write takes an edge 1 slot without a valid vector, so the
+memory read that shared_profile takes in that slot belongs to no lookup. Like
+the vector registers, neither has a reset.
 
 .. list-table::
    :header-rows: 1
@@ -1704,11 +1707,11 @@ registers, neither has a reset.
      - Input
    * - delay1_profile[5:0]
      - 1
-     - u_delay1_gate (input_valid)
+     - clk, free-running
      - input_profile
    * - shared_profile[5:0]
      - 2
-     - u_delay2_gate (delay1_valid)
+     - clk, free-running
      - read data bit 225 ? delay1_profile : 0
 
 The enable of key byte 27 in the profile register (bit 195) takes read data

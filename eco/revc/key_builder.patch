@@ -8,15 +8,21 @@
  
    clock_gate u_delay1_gate (
      .clk       (clk),
-@@ -72,6 +73,7 @@
-   always_ff @(posedge delay1_clk) begin
-     delay1_data <= input_data;
+@@ -74,6 +75,13 @@
      delay1_sideband <= input_sideband;
-+    delay1_profile <= input_profile;
    end
  
++  // The two profile ID stages run on the free-running clock, where the layout
++  // has its spare flops. Every lookup moves one stage a cycle and the edge 0
++  // register holds the ID between lookups, so they need no enable.
++  always_ff @(posedge clk) begin
++    delay1_profile <= input_profile;
++  end
++
    // PROFILE WRITE
-@@ -118,6 +120,7 @@
+   // A write is taken only after cfg_valid has been seen low, so one request
+   // held across cfg_done is never written twice.
+@@ -118,6 +126,7 @@
    logic [PROFILE_USED-1:0] profile;
    logic                    zero_l4;
    logic [PROFILE_USED-1:0] profile_next;
@@ -24,7 +30,7 @@
  
    clock_gate u_delay2_gate (
      .clk       (clk),
-@@ -141,6 +144,14 @@
+@@ -141,6 +150,14 @@
      for (int key_byte = 28; key_byte < KEY_BYTES; key_byte++) begin
        profile_next[7*key_byte + 6] = profile_read[7*key_byte + 6] & ~zero_l4;
      end
@@ -34,12 +40,12 @@
 +  // PROFILE ID IN KEY BYTE 27
 +  // Profile bit 225 lets profiles share a table. Key byte 27 then carries the
 +  // lookup's own profile ID, and its crossbar byte is disabled above.
-+  always_ff @(posedge delay2_clk) begin
++  always_ff @(posedge clk) begin
 +    shared_profile <= profile_read[PROFILE_USED+1] ? delay1_profile : 6'b0;
    end
  
    always_ff @(posedge delay2_clk) begin
-@@ -152,6 +163,7 @@
+@@ -152,6 +169,7 @@
    // Each bit plane b holds bit b of every vector byte, and all eight planes
    // share the key byte's source select.
    logic [VECTOR_BYTES-1:0] vector_plane [8];
@@ -47,7 +53,7 @@
    logic [255:0]            key_next;
  
    for (genvar plane = 0; plane < 8; plane++) begin : g_plane
-@@ -168,10 +180,12 @@
+@@ -168,10 +186,12 @@
      assign enable = profile[7*key_byte + 6];
  
      for (genvar plane = 0; plane < 8; plane++) begin : g_plane
@@ -61,7 +67,7 @@
    // EDGE 3: KEY REGISTER
    logic key_clk;
  
-@@ -191,11 +205,11 @@
+@@ -191,11 +211,11 @@
    end
  
    // SCAN AND UNUSED INPUTS

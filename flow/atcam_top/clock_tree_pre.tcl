@@ -65,6 +65,7 @@ if {$builder_pin eq "" || [llength $slice_pins] != 4} {
 set clk_loads [build_local_trees $clk_net [dict get $clk_sinks gates] \
   [register_groups [dict get $clk_sinks flops]] ""]
 set clk_branches [build_branches clock_clk_branch $clk_loads ""]
+set spare_stand_ins [build_spare_trees [dict get $clk_sinks spares] $clk_branches]
 set ring_loads [build_local_trees $ring_net [dict get $ring_sinks gates] \
   [register_groups [dict get $ring_sinks flops]] ""]
 set ring_branches [build_branches clock_ring_clk_branch $ring_loads ""]
@@ -192,7 +193,7 @@ foreach net $trunk_nets {
 }
 
 puts "Clock tree: [llength $trunk] trunk buffers, midpoint, [llength $spur] spur buffers, [llength $clk_branches] clk and\
-  [llength $ring_branches] ring_clk branches, $::gate_copies gate copies, $::clock_stand_ins stand-ins,\
+  [llength $ring_branches] ring_clk branches, $::gate_copies gate copies, $::clock_stand_ins stand-ins ($spare_stand_ins for spare flops),\
   $::clock_spreads spreading and $::clock_leaves leaf buffers"
 
 # LEGALIZATION

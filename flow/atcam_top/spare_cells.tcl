@@ -1,9 +1,9 @@
 # SPARE SITES
-# Groups at the result output registers, whose flops share their clock, and
-# the write staging; the rest on the grid over the top's rows.
+# Groups at the result output registers and the write staging; the rest on
+# the grid over the top's rows.
 set spare_groups {
-  result  {^res_}                8  {^res_}
-  staging {^u_write_staging\.}   6  {^u_write_staging\.}
+  result  {^res_}                8
+  staging {^u_write_staging\.}   6
 }
 set spare_grid_sites 16
 

@@ -169,15 +169,22 @@ proc legalize {} {
 
 # SINKS
 # The sinks of a clock net as clock gates, macro clock pins (the SRAMs in a
-# partition, the partitions at the top) and free-running register clock pins.
+# partition, the partitions at the top), free-running register clock pins
+# and spare flop clock pins (spare_cells.tcl), which get leaves of their own.
+proc is_spare_flop {inst} {
+  return [regexp {^spare_.+_flop$} [$inst getName]]
+}
+
 proc clock_sinks {net} {
-  set sinks [dict create gates {} macros {} flops {}]
+  set sinks [dict create gates {} macros {} flops {} spares {}]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set master [[$iterm getInst] getMaster]
-    if {[string match ICG* [$master getName]]} {
+    if {[is_spare_flop [$iterm getInst]]} {
+      dict lappend sinks spares [pin_location $iterm]
+    } elseif {[string match ICG* [$master getName]]} {
       dict lappend sinks gates [$iterm getInst]
     } elseif {[$master isBlock]} {
       dict lappend sinks macros $iterm
@@ -275,6 +282,43 @@ proc build_local_trees {root_net gates free_groups gate_master} {
     }
   }
   return $branch_loads
+}
+
+# SPARE LEAVES
+# Spare flops are grouped as free-running pins are, and each group's
+# spreading buffer gets a stand-in on the output of the nearest branch
+# buffer, once the branches are built. They then see the same stages as
+# every other register, and the leaf balance pads them to the target like
+# any leaf. Added to the branches' clusters, a lone spare site at the edge
+# of the logic took a branch of its own on a long root leg and came out as
+# the latest leaf (run spare_cells). Returns the number of stand-ins.
+proc build_spare_trees {spare_pins branches} {
+  if {[llength $spare_pins] == 0} {
+    return 0
+  }
+  if {[llength $branches] == 0} {
+    utl::error FLW 947 "clock tree: [llength $spare_pins] spare flops and no branch to hang them on"
+  }
+  set count 0
+  foreach pins [register_groups $spare_pins] {
+    foreach spread [build_spreads $pins] {
+      set point [lrange [pin_location [$spread findITerm A]] 1 2]
+      set nearest ""
+      set nearest_distance 1e18
+      foreach branch $branches {
+        set distance [pin_distance [lrange [pin_location [$branch findITerm Y]] 1 2] $point]
+        if {$distance < $nearest_distance} {
+          set nearest $branch
+          set nearest_distance $distance
+        }
+      }
+      set stand_in [add_clock_buffer $::leaf_buffer clock_free[incr ::clock_stand_ins] \
+        $point {} [[$nearest findITerm Y] getNet]]
+      [$spread findITerm A] connect [[$stand_in findITerm Y] getNet]
+      incr count
+    }
+  }
+  return $count
 }
 
 # Branch buffers over up to six gates or stand-ins within 50 um, named prefix

@@ -23,6 +23,7 @@ set branch_loads [build_local_trees $root_net $gates $free_groups ICGx2_ASAP7_75
 
 # BRANCHES
 set branches [build_branches clock_branch $branch_loads $root_net]
+set spare_stand_ins [build_spare_trees [dict get $sinks spares] $branches]
 
 # ROOTS
 # Two roots sit just inside the clock pin, one for each half of the branches,
@@ -37,7 +38,7 @@ foreach cluster [split_pins $branch_pins $half [expr {1000 * $dbu}]] {
 }
 
 puts "Clock tree: $roots roots, [llength $branches] branches, [llength $gates] clock gates with $::gate_copies copies,\
-  $::clock_stand_ins stand-ins, $::clock_spreads spreading and $::clock_leaves leaf buffers"
+  $::clock_stand_ins stand-ins ($spare_stand_ins for spare flops), $::clock_spreads spreading and $::clock_leaves leaf buffers"
 
 # The tree builder is left nothing to build.
 set ::env(CTS_ARGS) "-clk_nets [$root_net getName]"

@@ -1,15 +1,16 @@
 # Spare cells for metal-only changes, placed after global placement and
 # before scan stitching. The level's own spare_cells.tcl sets spare_groups
-# (name, instance regexp, site count, register regexp for the spare flops'
-# clock) and spare_grid_sites, then sources this.
+# (name, instance regexp, site count) and spare_grid_sites, then sources
+# this.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
 
 # SITE CONTENTS
-# One tie cell drives every spare input of its site. The flop keeps its
-# clock, scan enable and chain, so only D is tied.
+# One tie cell drives every spare input of its site. The flop is clocked
+# from the free-running clk and keeps its scan enable and chain, so only D is
+# tied. The tree gives it a leaf of its own (clock_tree.tcl, spare leaves).
 set spare_kinds {
   inv0  INVx2_ASAP7_75t_L    {A}
   inv1  INVx2_ASAP7_75t_L    {A}
@@ -108,8 +109,7 @@ proc group_sites {points count} {
 
 # SITES NEAR THE LIKELY CHANGES
 set sites {}
-set site_clocks [dict create]
-foreach {group pattern count clock_pattern} $spare_groups {
+foreach {group pattern count} $spare_groups {
   set members {}
   foreach point $logic_points name $logic_names {
     if {[regexp -- $pattern $name]} {
@@ -122,7 +122,6 @@ foreach {group pattern count clock_pattern} $spare_groups {
   set index 0
   foreach point [group_sites $members $count] {
     lappend sites [list $group$index $point]
-    dict set site_clocks $group$index $clock_pattern
     incr index
   }
 }
@@ -136,48 +135,15 @@ foreach point [choose_sites $logic_points $placed $spare_grid_sites] {
   incr index
 }
 
-# REGISTER CLOCKS
-# A spare flop takes the clock net of a register near it, gated or not, so
-# that the tree builds it into that register's leaf. A group's spare flops
-# take the clock of the nearest register of the group's own stage, and grid
-# spares that of the nearest register. Spare flops on free-running stand-ins
-# of their own came out as the latest leaves and raised every other leaf's
-# balance target (run spare_cells).
-set registers {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set clock [[$inst findITerm CLK] getNet]
-    if {$clock ne "NULL"} {
-      lassign [$inst getLocation] x y
-      lappend registers [list $x $y $clock [$inst getName]]
-    }
-  }
-}
-if {[llength $registers] == 0} {
-  utl::error FLW 942 "spare cells: no scan flop with a clock to take the spare flops' clocks from"
-}
-
-proc nearest_clock {registers point pattern} {
-  set best 1e18
-  set clock NULL
-  foreach register $registers {
-    lassign $register x y net name
-    if {$pattern ne "" && ![regexp -- $pattern $name]} {
-      continue
-    }
-    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-    if {$distance < $best} {
-      set best $distance
-      set clock $net
-    }
-  }
-  return $clock
-}
-
 # INSERTION
+# A spare flop on a gated leaf would hold its state whenever the gate is
+# closed, which equivalence cannot match to anything in the synthesized
+# netlist (30 of the slice's 44 such flops were left undecided in the run
+# spare_cells). On clk it loads 0 at every edge in functional mode.
+set clock_net [[$block findBTerm clk] getNet]
 set scan_enable_net [[$block findBTerm scan_en] getNet]
-if {$scan_enable_net eq "NULL"} {
-  utl::error FLW 943 "spare cells: scan_en has no net"
+if {$clock_net eq "NULL" || $scan_enable_net eq "NULL"} {
+  utl::error FLW 943 "spare cells: clk or scan_en has no net"
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 set untouched {}
@@ -207,12 +173,7 @@ foreach site $sites {
       [$inst findITerm $pin] connect $low
     }
     if {$kind eq "flop"} {
-      set clock_pattern [expr {[dict exists $site_clocks $name] ? [dict get $site_clocks $name] : ""}]
-      set clock [nearest_clock $registers [list $x $y] $clock_pattern]
-      if {$clock eq "NULL"} {
-        utl::error FLW 945 "spare cells: no register matches $clock_pattern for site $name"
-      }
-      [$inst findITerm CLK] connect $clock
+      [$inst findITerm CLK] connect $clock_net
       [$inst findITerm SE] connect $scan_enable_net
     } else {
       lappend untouched $inst
