@@ -181,6 +181,37 @@ atcam_top-revb:
 	  TOP_VARIANT=revb VIEW_DIR=$(REVB_VIEW_DIR)
 	touch $(BUILD)/flow/atcam_top/results/asap7/atcam_top/revb/revb.done
 
+# REVISION C
+# Revision C changes the key builder alone, in metal. The top is revision B's
+# routed database, unchanged, read with the revision C key builder's views
+# and revision B's slice views, and merged with their GDS. No hold pass runs,
+# since the top's layout stays as it is. The final report, extraction,
+# timing and GDS are made again.
+REVC_VIEW_DIR = $(BUILD)/flow/views_revc
+.PHONY: atcam_top-revc
+atcam_top-revc:
+	test -f $(BUILD)/flow/key_builder/results/asap7/key_builder/revc/revc.done \
+	  || { echo "atcam_top-revc: the key builder has no revision C database (make key_builder-revc)"; exit 1; }
+	test -f $(BUILD)/flow/atcam_top/results/asap7/atcam_top/revb/revb.done \
+	  || { echo "atcam_top-revc: the top has no revision B database (make atcam_top-revb)"; exit 1; }
+	$(MAKE) --no-print-directory $(REVC_VIEW_DIR)/key_builder/views.done \
+	  VIEW_DIR=$(REVC_VIEW_DIR) VIEW_VARIANT=revc VIEW_STAGE=6_final
+	test -f $(REVB_VIEW_DIR)/lookup_slice/views.done
+	ln -sfn ../views_revb/lookup_slice $(REVC_VIEW_DIR)/lookup_slice
+	revb=$(BUILD)/flow/atcam_top/results/asap7/atcam_top/revb; \
+	revc=$(BUILD)/flow/atcam_top/results/asap7/atcam_top/revc; \
+	mkdir -p $$revc && \
+	cp $$revb/1_2_yosys.v $$revc/1_2_yosys.v && \
+	cp $$revb/6_final.odb $$revc/6_1_fill.odb && \
+	cp $$revb/6_final.sdc $$revc/6_1_fill.sdc && \
+	cp $$revb/6_final.sdc $$revc/5_route.sdc && \
+	cp $$revb/3_place.sdc $$revc/3_place.sdc
+	$(MAKE) --no-print-directory atcam_top-orfs-do-6_final.sdc atcam_top-orfs-do-6_report atcam_top-orfs-do-gds \
+	  TOP_VARIANT=revc VIEW_DIR=$(REVC_VIEW_DIR)
+	$(MAKE) --no-print-directory atcam_top-clock-report atcam_top-corner-timing TOP_REPORT_ODB=6_final.odb \
+	  TOP_VARIANT=revc VIEW_DIR=$(REVC_VIEW_DIR)
+	touch $(BUILD)/flow/atcam_top/results/asap7/atcam_top/revc/revc.done
+
 # One hold pass of the ECO stage at RUN_CORNER.
 .PHONY: atcam_top-eco-hold
 atcam_top-eco-hold:
