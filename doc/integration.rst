@@ -378,10 +378,11 @@ signoff_release_1_2).
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions, and ``make
-handoff-base`` or ``make handoff-revb`` one of them. Each level's views go to
-build/handoff/REVISION/LEVEL/, with REVISION being base (revision A) or revb
-(revision B).
+``make handoff`` writes the views of every revision, and ``make
+handoff-base``, ``make handoff-revb`` or ``make handoff-revc`` one of them.
+Each level's views go to build/handoff/REVISION/LEVEL/, with REVISION being
+base (revision A), revb (revision B) or revc (revision C). Revision C's slice
+is revision B's, written again from the same database.
 
 .. list-table::
    :header-rows: 1

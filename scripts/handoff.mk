@@ -1,9 +1,11 @@
 # HAND-OFF VIEWS
-# Every level of both revisions is written from its finished routed database
+# Every level of every revision is written from its finished routed database
 # into build/handoff/REVISION/LEVEL/. A revision is the flow variant of the
-# same name: base is revision A and revb revision B.
+# same name: base is revision A, revb revision B and revc revision C.
+# Revision C changes only the key builder, so its slice is revision B's
+# database, handed off again under revc.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_REVISIONS := base revb
+HANDOFF_REVISIONS := base revb revc
 HANDOFF_PARTITIONS := lookup_slice key_builder
 HANDOFF_LEVELS := $(HANDOFF_PARTITIONS) atcam_top
 HANDOFF_CORNERS := ss tt ff
@@ -21,11 +23,15 @@ HANDOFF_ORFS_CORNER.ff := BC
 # name its own with HANDOFF_MARK.REVISION.LEVEL.
 HANDOFF_MARK.base := eco.done
 HANDOFF_MARK.revb := revb.done
+HANDOFF_MARK.revc := revc.done
+HANDOFF_MARK.revc.lookup_slice := revb.done
+HANDOFF_VARIANT.revc.lookup_slice := revb
 HANDOFF_STAGES := 5_route.odb 6_1_fill.odb 6_final.odb 6_final.gds
 
 handoff_mark = $(or $(HANDOFF_MARK.$(1).$(2)),$(HANDOFF_MARK.$(1)))
+handoff_variant = $(or $(HANDOFF_VARIANT.$(1).$(2)),$(1))
 
-handoff_database = $(BUILD)/flow/$(2)/results/asap7/$(2)/$(1)
+handoff_database = $(BUILD)/flow/$(2)/results/asap7/$(2)/$(call handoff_variant,$(1),$(2))
 handoff_out = $(HANDOFF_DIR)/$(1)/$(2)
 handoff_work = $(HANDOFF_DIR)/$(1)/work/$(2)
 
@@ -39,7 +45,7 @@ handoff_partition_views = $(if $(filter atcam_top,$(2)),$(foreach partition,$(HA
 # gives every view the slow corner's clock-to-output.
 # handoff_session REVISION LEVEL CORNER SCRIPT LOG [VARIABLES]
 handoff_session = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(ROOT)/flow/$(2)/config.mk WORK_HOME=$(BUILD)/flow/$(2) FLOW_VARIANT=$(1) \
+	DESIGN_CONFIG=$(ROOT)/flow/$(2)/config.mk WORK_HOME=$(BUILD)/flow/$(2) FLOW_VARIANT=$(call handoff_variant,$(1),$(2)) \
 	NUM_CORES=$(HANDOFF_THREADS) CORNER=$(HANDOFF_ORFS_CORNER.$(3)) CORNERS= \
 	LOG_DIR=$(HANDOFF_DIR)/$(1)/logs/$(2) REPORTS_DIR=$(HANDOFF_DIR)/$(1)/logs/$(2) \
 	$(if $(filter atcam_top,$(2)),ADDITIONAL_LIBS='$(filter %.lib,$(call handoff_partition_views,$(1),$(2),$(3)))' \
@@ -50,8 +56,11 @@ handoff_session = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # handoff_level REVISION LEVEL
 define handoff_level
 
+# A database that another revision hands off too has its rule there.
+ifeq ($(HANDOFF_VARIANT.$(1).$(2)),)
 $(call handoff_database,$(1),$(2))/$(call handoff_mark,$(1),$(2)):
 	@echo "handoff: $$(@D) holds no finished database of $(2) ($$(@F) is missing)" >&2; exit 1
+endif
 
 $(call handoff_out,$(1),$(2))/source: $(call handoff_database,$(1),$(2))/$(call handoff_mark,$(1),$(2))
 	@for stage in $(HANDOFF_STAGES); do \

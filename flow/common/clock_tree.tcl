@@ -289,9 +289,9 @@ proc build_local_trees {root_net gates free_groups gate_master} {
 # spreading buffer gets a stand-in on the output of the nearest branch
 # buffer, once the branches are built. They then see the same stages as
 # every other register, and the leaf balance pads them to the target like
-# any leaf. Added to the branches' clusters, a lone spare site at the edge
-# of the logic took a branch of its own on a long root leg and came out as
-# the latest leaf (run spare_cells). Returns the number of stand-ins.
+# any leaf. Built with the other free-running pins, the spare leaves came
+# out as the latest of the level and raised every leaf's target (run
+# spare_cells). Returns the number of stand-ins.
 proc build_spare_trees {spare_pins branches} {
   if {[llength $spare_pins] == 0} {
     return 0
