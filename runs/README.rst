@@ -269,3 +269,23 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - not run
      - not run
      - 6e4ea13
+   * - `spare_cells <spare_cells.rst>`_
+     - key_builder, lookup_slice
+     - ECO stage and sign-off, spare flops on gated leaves; equivalence undecided on 30 of 44 slice spare flops
+     - +10.2 (key builder), +13.8 (slice)
+     - 0
+     - +12.5 at FF (key builder), +10.1 at FF (slice)
+     - 0
+     - not read
+     - 480 spare cells (key builder), 528 (slice)
+     - 1f36640
+   * - `partition_tree_spares <partition_tree_spares.rst>`_
+     - key_builder, lookup_slice
+     - ECO stage, spare flops on leaves of their own; windows missed, no sign-off run
+     - +11.0 (key builder)
+     - 0
+     - +13.3 at FF (key builder)
+     - 0
+     - 0 after the ECO stage's last route (key builder)
+     - mean insertion 248.4 ps (key builder), 243.7 ps (slice) at SS
+     - 5a6f036

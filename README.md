@@ -16,6 +16,32 @@ around the horizontal spine, M2 to M7 shown.*
 
 ## Status
 
+Release 1.3 (spare cells in every level and revision C in metal only) is
+open, and no level of it is signed off. Release 1.2 (e751ba2) stays the
+signed-off design. What stands on main:
+- Spare cells in every level, placed by flow/common/spare_cells.tcl after
+  global placement (specification, Spare cells), counted by kind by the
+  layout check. Spare flops are on clk, on leaves of their own.
+- Revision C's function: RTL and bench patches in eco/revc/, reference
+  model, revc cases, designs and sign-off configurations, and CI on
+  key_builder_revc and atcam_top_revc (specification, Late changes
+  (revisions B and C)). `make atcam_top-revc` and `make handoff-revc` are
+  written but not yet run.
+- Revision C's layout stage (flow/key_builder/eco_revc.tcl with
+  flow/common/eco_metal*.tcl and flow/revc.mk) is written but has not been
+  run on revision B's database, and flow/revc.mk is not yet part of make.
+
+Open for release 1.3:
+- Both partitions' register windows miss the 20 ps about the mean on the
+  new base (run partition_tree_spares, from 5a6f036): key builder -14.1 to
+  +21.6 ps at SS and +27.2 ps at FF, slice -23.3 to +39.8 ps at SS. The late
+  registers sit below branches whose nets or root legs extract much later
+  than the tree stage's global route times them. A balance on the
+  extraction (flow/common/eco_clock_balance.tcl) was tried once and is not
+  in the flow.
+- No sign-off run, top build or revision B or C build has been made on the
+  new base.
+
 Release 1.2 is commit e751ba2, and is signed off. One `make signoff
 SIGNOFF_RECORD=--record` from a clean checkout of it rebuilt every level of
 both revisions to GDS in 2 hours 45 minutes without a restart. All six
@@ -209,7 +235,7 @@ extraction.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file: common wrappers, key_builder, lookup_slice, atcam_top |
-| eco/revb/ | the RTL and bench patches of revision B, which `make eco-rtl` applies to a copy |
+| eco/revb/, eco/revc/ | the RTL and bench patches of revisions B and C, which `make eco-rtl` and `make eco-rtl-revc` apply to copies |
 | sim/ | simulation models of the two SRAMs that the kit ships without one |
 | model/ | Python reference model and the bench's vector generator |
 | tb/, tests/cases/ | the self-checking top-level testbench with its generated vectors, and the key builder's own bench |
