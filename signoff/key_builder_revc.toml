@@ -14,4 +14,29 @@ top = "key_builder_tb"
 files = ["build/eco/revc/tb/key_builder_tb.sv"]
 plusargs = ["+test=cfg", "+test=revb_l4", "+test=revc_share"]
 
-# FROZEN: layout stage
+# LATE CHANGE
+# Revision C is made in metal only on revision B's routed database. Spare
+# cells are connected and no cell is added, removed, resized or moved, fill
+# included. The new nets are routed on M2 to M4 with every other wire held,
+# so vias and metal from V4 up are revision B's.
+[frozen]
+start = "build/flow/key_builder/results/asap7/key_builder/revb/6_final.odb"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V4", "M5", "V5", "M6"]
+reason = "revision C is a metal-only change on revision B's routed database: it reconnects spare cells and routes their nets on M2 to M4 only"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
