@@ -289,3 +289,13 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - 0 after the ECO stage's last route (key builder)
      - mean insertion 248.4 ps (key builder), 243.7 ps (slice) at SS
      - 5a6f036
+   * - `key_builder_revc_layout <key_builder_revc_layout.rst>`_
+     - key_builder (revision C, on a copy of revision A)
+     - spare reconnection and held-layer routing on M2 to M4; router at 12 to 21 markers, no database written
+     - not run
+     - not run
+     - not run
+     - not run
+     - 12 to 21 router markers
+     - 38 spares connected, none added or moved
+     - 620f0bd
