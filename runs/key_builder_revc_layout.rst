@@ -98,12 +98,51 @@ The router's markers by iteration were::
 
    1069 541 501 226 133 81 81 58 58 52 52 47 47 44 44 44 43 51 51 43 43 40
    40 40 40 47 47 36 36 36 36 35 35 45 37 37 28 28 28 27 21 31 28 28 28 28
-   13 13 12 21 20 20 20
+   13 13 12 21 20 20 20 ... 11 11 10 10 10
 
-Each iteration took about two minutes and the session grew to 17.8 GB.
-The six longest connections, shared_profile from the profile sites down
-to the key sites, run about 100 um on M2 to M4 through the crossbar,
-since M5 and M6 are held.
+The router ended after 64 iterations with 10 markers, 1,882 um of wire and
+3,317 vias, in 3 h 18 min (9 h 45 min of CPU at 4 threads, 19.6 GB at
+peak). The stage then stopped, as it must::
+
+   Router DRC violations: 10
+   [ERROR FLW-0974] the routing of the change left 10 DRC violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker
+     - Nets
+     - Layer
+   * - Lef58EolKeepOut (2)
+     - key_next[220] and its branch
+     - M4
+   * - Short (2)
+     - net12257, key_next[218], each with its own branch
+     - M3
+   * - Short (3)
+     - branches of spare_profile7_flop_scan, net12257 and
+       spare_profile0_flop_scan with _27523_, _04500_ and _00366_
+     - M3, M2
+   * - Short (2)
+     - eco_input_profile_1 with net8003, eco_shared_profile_next_0 with
+       spare_profile0_low
+     - M2, M3
+   * - Metal Spacing
+     - eco_share_off with VSS
+     - M3
+
+The four markers between a net and its own branch are an artefact of the
+scratch session, where the kept wire and the branch are different nets,
+and would join in the database. The other six are real. Every branch and
+new net stayed on M2 to M4 (the splice checks this), so the kept wires
+held V4 to M6.
+
+The markers at the end sit at the profile and key sites and on the long
+shared_profile runs. Cures that were not tried: the shared_profile flops
+at sites nearer the key register, so that the six long runs carry
+delay1_profile instead and the key sites stay less crowded, buffers from
+the spare buf cells on the long runs, and a branch pin that takes the kept
+wire's vias as well, so that a branch may touch its own wire at a via.
 
 Status
 ------
@@ -111,7 +150,12 @@ Status
 - The stage does not yet give a database without router markers, so no
   6_1_fill.odb was written, and the final report, GDS, clock and corner
   reports, layer comparison, antenna check and sign-off of revision C were
-  not run. No setup or hold figure after the change exists.
+  not run. No setup or hold figure after the change exists, and none at SS
+  or FF from revision B, which was not built.
+- At 3 h 18 min the routing alone is far over the time that make signoff
+  allows a stage. Every held net is special in the scratch session, and
+  each router iteration took about two minutes however few markers were
+  left.
 - The layer comparison (flow/common/eco_metal_layers.tcl) and the routing
   and splice were checked on a small routed ASAP7 design (ORFS gcd) with
   one pin moved between nets: M1 to M4 and V1 to V3 changed, V4 to M6
