@@ -170,7 +170,7 @@ The lookup proceeds as follows.
 8. error is 1 when any codeword of the row is uncorrectable. A correctable
    error is corrected and is not reported. In revision A (base), with an
    uncorrectable codeword the hit, index and pointer are still computed from
-   the corrected-as-possible data and reported beside error ("flagged hit").
+   the data bits as stored and reported beside error ("flagged hit").
    In revision B the result is then a miss with error 1, index 0 and pointer
    0, also when the other entry of the row is clean and matches.
 
@@ -300,9 +300,10 @@ Register ring
 
 The ring is a chain of nodes. A packet is one beat of ring_in_data with
 ring_in_valid high, and the node sends packets on ring_out_data with
-ring_out_valid. Every packet leaves the node exactly two ring_clk cycles after
-it entered, changed or not, except a request for this node that waits on the
-clk domain (below).
+ring_out_valid. A packet that the node samples at a ring_clk edge is driven
+on ring_out_data from the 1st ring_clk edge after that edge, changed or not,
+so that the next node samples it two edges after this one did. The exception
+is a request for this node that waits on the clk domain (below).
 
 .. list-table::
    :header-rows: 1
@@ -327,15 +328,16 @@ clk domain (below).
      - register address of the request
    * - 31 : 0
      - write data
-     - read data, 0 for a write
+     - read data of an ok read, 0 in every other response
 
 A response is forwarded unchanged. A request with a hop count above 0 is
 forwarded with the hop count reduced by one. A request with a hop count of 0
 is for this node and is consumed. A ring-domain request (an own register, or
-any request that is refused at once) is answered in its own slot, two cycles
-after it arrived. A request for the clk domain is passed across, its slot
-leaves empty, and its response is sent in the first cycle after completion in
-which no other packet leaves the node. Software keeps gaps in the ring traffic
+any request that is refused at once) is answered in its own slot: the
+response is driven on ring_out_data from the 1st ring_clk edge after the edge
+that sampled the request, as a forwarded packet would be. A request for the
+clk domain is passed across, its slot leaves empty, and its response is sent
+in the first cycle after completion in which no other packet leaves the node. Software keeps gaps in the ring traffic
 so that this response can leave.
 
 Registers
@@ -360,7 +362,7 @@ Registers
      - ring_clk
      - [0] CLK_RESET_SEEN, sticky, set while the clk domain is in reset and by a ring reset,
        cleared by writing 1. [1] CLK_IN_RESET, the synchronized clk reset.
-       [2] BUSY, a clk-domain request is outstanding
+       [2] BUSY, a clk-domain request is outstanding. [31:3] read 0
    * - 0x0100 + w, w = 0 to 11
      - STAGE[w]
      - W
@@ -394,12 +396,16 @@ names the target.
      - table (slice configuration, descriptor, entry)
    * - 5 : 4
      - entry within the row (entry)
+   * - 7 : 6
+     - reserved, ignored
    * - 15 : 8
      - address: row 0 to 255, descriptor 0 to 127, profile 0 to 63
    * - 16
      - keep: the staging buffer and its fill mask stay as they are
    * - 31 : 17
      - reserved, ignored
+
+A field that the kind does not use is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -433,16 +439,19 @@ the commit was performed.
 
 ECC_INJECT applies to the next accepted entry commit and is then cleared. Bits
 6:0 and 14:8 are two codeword bit positions, bits 7 and 15 their enables and
-bits 17:16 the group (0 to 2) whose stored codeword gets the flips. With one
-enable a single-bit error is planted, with both a double-bit error, and with
-equal positions and both enables nothing changes.
+bits 17:16 the group (0 to 2) whose stored codeword gets the flips. Group 3
+plants no error. With one enable a single-bit error is planted, with both a
+double-bit error, and with equal positions and both enables nothing changes.
 
 Write ordering
 --------------
 
 Writes use idle cycles: a write word is sent into the lookup pipeline in a cycle
-in which no valid key leaves the key builder, and waits otherwise. Under
-continuous traffic (lfv_valid high every cycle) writes wait indefinitely.
+in which no valid key leaves the key builder, and waits otherwise. The words of
+an entry are sent at least two cycles apart, since each codeword is encoded in
+the cycle after the previous word was sent, so an entry needs three idle cycles
+that are not adjacent. Under continuous traffic (lfv_valid high every cycle)
+writes wait indefinitely.
 
 * A slice configuration or a descriptor is one word and is atomic. An entry is
   three words. The first two are held in the slice and change no memory, and
@@ -490,7 +499,7 @@ slice configuration registers survive every reset.
      - cleared
      - kept
    * - Lookups in flight
-     - dropped, no result
+     - dropped, apart from those whose result is due before the 5th edge
      - unaffected
    * - Packets in the ring node
      - forwarded as usual
@@ -504,11 +513,14 @@ power-up are undefined. Software writes the configuration of every table after
 power-up, before it uses any lookup result.
 
 clk reset (rst_n low). While it is low and for the synchronizer delay after,
-lfv_valid is ignored and res_valid is 0. The ring node sees the reset through a
-synchronizer. While CLK_IN_RESET is 1 it raises no request, answers every
+lfv_valid is ignored. res_valid is 0 from the 5th clk edge that samples rst_n
+low until that delay has passed (Reset timing below), so a lookup whose result
+is due at the 1st to 4th such edge still gives its result. The ring node sees
+the reset through a synchronizer. While CLK_IN_RESET is 1 it raises no request, answers every
 clk-domain request with an error response and sets CLK_RESET_SEEN. A request
-outstanding when the reset arrives is answered with an error, however short the
-reset, and a commit caught by it may have been performed in part only at the
+that the clk side had not finished when the reset arrives is answered with an
+error, however short the reset. One that it had finished can still be answered
+ok. A commit caught by the reset may have been performed in part only at the
 granularity of whole words: every word already performed is complete, and an
 entry whose third word was not performed is left as it was. After the reset,
 the clk side takes a new request only after it has seen the request line low,
@@ -525,16 +537,23 @@ edge is that first edge is dropped. The third word of an entry is performed
 exactly when its slot edge comes at least three edges before the first edge
 that samples rst_n low, because the bucket memories are written two edges
 after the descriptor memories. Either way the commit can be answered with an
-error.
+error. A profile word is performed exactly when its slot edge comes at most
+three edges after the first edge that samples rst_n low, and is dropped when
+it comes four or more edges after it; the commit is answered with an error
+either way.
 
 Software reacts to CLK_RESET_SEEN by staging again and repeating any commit
 that was not answered with ok. Nothing else needs to be written.
 
-ring reset (ring_rst_n low). While it is low, ring_out_valid is 0 and no packet
-is taken or forwarded. A request caught by the reset gets no response. If the
-clk side had already taken it, it is performed in full. Otherwise it is
-dropped. After the reset, the ring node raises no new request until the clk
-side's acknowledge is low.
+ring reset (ring_rst_n low). From the 3rd ring_clk edge that samples ring_rst_n
+low, ring_out_valid is 0 and no packet is taken or forwarded, and the first
+packet taken after the reset is the one sampled at the 3rd edge that samples
+it high (Reset timing below). The node still takes the packets sampled at the
+first two edges that sample ring_rst_n low, and forwards one taken at the
+first of them at the second edge. A request caught by the reset gets no
+response. If the clk side had already taken it, it is performed in full.
+Otherwise it is dropped. After the reset, the ring node raises no new request
+until the clk side's acknowledge is low.
 
 The clk side never acknowledges a command whose request fell while it was
 being performed, so its completion is not taken as the answer to a later

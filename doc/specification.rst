@@ -189,10 +189,12 @@ entry in clk-domain registers, encodes each 120-bit group of an entry into a
 codeword with one shared encoder, and queues write words. A write word takes
 the broadcast slot at edge 4 in any cycle in which the key builder presents no
 valid key, and carries the table, the target, the address and up to 240 data
-bits on bus_data. Each slice performs the write at the stage where a lookup in
-the same slot would use that memory, so a lookup ahead of the write sees the
-old contents and one behind it sees the new. Under continuous traffic writes
-wait.
+bits on bus_data. The words of an entry are sent at least two cycles apart,
+since each codeword is encoded in the cycle after the previous word was sent,
+so an entry needs three idle cycles that are not adjacent. Each slice
+performs the write at the stage where a lookup in the same slot would use
+that memory, so a lookup ahead of the write sees the old contents and one
+behind it sees the new. Under continuous traffic writes wait.
 
 Every update that a lookup can see is atomic.
 
