@@ -259,6 +259,16 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - 0 judged
      - flat skew 42.4 ps at SS, 44.3 ps at FF; top ir 1.48% VDD, 1.50% VSS in sign-off; slice wire 283,290 um
      - e751ba2
+   * - `signoff_release_1_2_moved <signoff_release_1_2_moved.rst>`_
+     - every level, both revisions
+     - make signoff of e751ba2 with the top's revision B cells_moved goal (96) added, 2 h 51 min; SIGNOFF PASS on all six configurations; own checks pass; runs/signoff.csv unchanged
+     - +14.4 (slice), +12.0 (key builder), +69.5 (top, estimate)
+     - 0
+     - +10.0 at FF (slice), +17.5 at FF (key builder), +18.1 at FF (top, estimate)
+     - 0
+     - 0 judged
+     - revision B cells moved: 0 at every level (at most 288, 347, 96)
+     - e751ba2 with the goal
    * - `lookup_slice_mutant_reset <lookup_slice_mutant_reset.rst>`_
      - every level, both revisions
      - RTL bench of all six configurations, mutants of five, coverage of two: lookup_slice 30 of 30 and 20 of 20 in both revisions, mutant 15 caught by entry_reset

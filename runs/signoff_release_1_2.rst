@@ -153,10 +153,12 @@ are gone.
      - 28,308 and 28,335
      - 34,748 and 34,762
      - 9,624 and 9,624
-   * - late change, cells added and moved
-     - 27 and 0
-     - 14 and 0
-     - 0 and 0
+   * - late change, cells added and moved (sign-off's [frozen] figures;
+       goal on cells moved)
+     - 27 and 0 (at most 288)
+     - 14 and 0 (at most 347)
+     - 0 and 0 (at most 96, a goal that this run did not hold: run
+       signoff_release_1_2_moved)
    * - wire (um)
      - 283,290
      - 266,740

@@ -33,3 +33,9 @@ reason = "the top's revision B is its routed base database with the revision B p
 figure = "eco_cells"
 value = "cells_added + cells_resized"
 max = 300
+
+# 1% of release 1.2's base top, 9,624 cells. The base with spare cells holds
+# more, so the goal is at most 1% of it.
+[[goal]]
+figure = "cells_moved"
+max = 96

@@ -141,7 +141,9 @@ Closed:
 - Both late changes: patches in eco/revb, reference model and bench for both
   revisions, scripts on the routed databases (27 cells added in the slice and
   14 in the key builder in release 1.2, hold buffers included, none moved), each proved
-  equivalent and signed off.
+  equivalent and signed off. Every level's revision B sign-off bounds cells
+  moved at 1% of its base's cells, the top's at 96 of 9,624 (run
+  signoff_release_1_2_moved: 0 moved at every level).
 - The compact outline: the die from 116,528.7 to 96,606 um2 (17% less) at the
   same function, partitions' areas and starting utilization, every level of
   both revisions rebuilt and run through sign-off from one clean checkout.
@@ -210,7 +212,7 @@ Open:
 | Cells, slice | about 22,000 (24,000 derived) | 23,890 synthesized, 28,308 placed | 28,335 placed (27 added) |
 | Cells, key builder | about 22,000 (31,000 derived) | 31,003 synthesized, 34,748 placed | 34,762 placed (14 added) |
 | Cells, top of its own | about 10,000 | 4,385 synthesized, 9,624 placed | 9,624 placed (the same database) |
-| Late change cells | at most 300 added or resized, 1% moved | | slice 27 and 0, key builder 14 and 0, top 0 and 0 |
+| Late change cells | at most 300 added or resized, 1% moved | | added or resized, then moved, each a sign-off goal: slice 27 and 0 (at most 288 moved), key builder 14 and 0 (at most 347), top 0 and 0 (at most 96) |
 | SRAM macros | 33 | 33 | 33 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | slice 29, 20; key builder 30, 20; top 29, 20 | slice 29, 20; key builder 30, 20; top 29, 20 |
 | Coverage | 90% lines and branches | 100% on every level | 100% on every level |
@@ -225,7 +227,10 @@ Open:
 | Scan chains | flushed, at most 1,000 flops | 24 top chains and 4 per partition flushed at 100 MHz, the longest 555 flops | 24 top chains and 4 per partition flushed, the key builder's two new flops included |
 | Four-state reset | no control output unknown | RTL and every netlist | RTL and every netlist |
 
-Every figure comes from runs/signoff_release_1_2.rst, made at commit e751ba2.
+Every figure comes from runs/signoff_release_1_2.rst, made at commit e751ba2,
+except the top's cells moved against its goal, which comes from
+runs/signoff_release_1_2_moved.rst: e751ba2 rebuilt with that goal added, whose
+sign-off figures equal the release run's.
 Figures at the top rest on the partitions' views and on the typical-only SRAM
 models, and are estimates; flat timing reads every level's own netlist and
 extraction.
