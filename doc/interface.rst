@@ -335,8 +335,11 @@ forwarded with the hop count reduced by one. A request with a hop count of 0
 is for this node and is consumed. A ring-domain request (an own register, or
 any request that is refused at once) is answered in its own slot: the
 response is driven on ring_out_data from the 1st ring_clk edge after the edge
-that sampled the request, as a forwarded packet would be. A request for the
-clk domain is passed across, its slot leaves empty, and its response is sent
+that sampled the request, as a forwarded packet would be. Refused at once, in
+the own slot: busy, the error while CLK_IN_RESET is 1, a bad address or
+opcode, a read of a write-only register and a write to ID. The clk side
+refuses a COMMIT that fails its own checks, after its slot has left empty. A
+request for the clk domain is passed across, its slot leaves empty, and its response is sent
 in the first cycle after completion in which no other packet leaves the node. Software keeps gaps in the ring traffic
 so that this response can leave.
 
@@ -469,7 +472,10 @@ writes wait indefinitely.
   the committed data.
 * Only one clk-domain request is outstanding at a time. A request for the clk
   domain that arrives while one is outstanding gets a busy response and changes
-  nothing.
+  nothing. CLK_IN_RESET's error comes before busy, and busy before a COMMIT's
+  own checks. A request stays outstanding, and BUSY stays 1, until at most two
+  ring_clk edges after its response left the node. After a ring reset BUSY is
+  1 until the clk side's acknowledge is low.
 
 Resets
 ------
@@ -513,9 +519,10 @@ power-up are undefined. Software writes the configuration of every table after
 power-up, before it uses any lookup result.
 
 clk reset (rst_n low). While it is low and for the synchronizer delay after,
-lfv_valid is ignored. res_valid is 0 from the 5th clk edge that samples rst_n
-low until that delay has passed (Reset timing below), so a lookup whose result
-is due at the 1st to 4th such edge still gives its result. The ring node sees
+lfv_valid is ignored. res_valid is 0 from the 5th clk edge counted from the
+first that samples rst_n low until that delay has passed (Reset timing below),
+so a lookup whose result is due at the 1st to 4th of these edges still gives
+its result. The ring node sees
 the reset through a synchronizer. While CLK_IN_RESET is 1 it raises no request, answers every
 clk-domain request with an error response and sets CLK_RESET_SEEN. A request
 that the clk side had not finished when the reset arrives is answered with an
@@ -545,12 +552,12 @@ either way.
 Software reacts to CLK_RESET_SEEN by staging again and repeating any commit
 that was not answered with ok. Nothing else needs to be written.
 
-ring reset (ring_rst_n low). From the 3rd ring_clk edge that samples ring_rst_n
-low, ring_out_valid is 0 and no packet is taken or forwarded, and the first
+ring reset (ring_rst_n low). From the 3rd ring_clk edge counted from the first
+that samples ring_rst_n low, ring_out_valid is 0 and no packet is taken or forwarded, and the first
 packet taken after the reset is the one sampled at the 3rd edge that samples
-it high (Reset timing below). The node still takes the packets sampled at the
-first two edges that sample ring_rst_n low, and forwards one taken at the
-first of them at the second edge. A request caught by the reset gets no
+it high (Reset timing below). The node still takes the packets sampled at that
+first edge and the next, and forwards one taken at the first of them at the
+second. A request caught by the reset gets no
 response. If the clk side had already taken it, it is performed in full.
 Otherwise it is dropped. After the reset, the ring node raises no new request
 until the clk side's acknowledge is low.
@@ -577,8 +584,8 @@ one.
      - from the 5th clk edge on
    * - first lookup taken (rst_n high)
      - lfv_valid sampled at the 6th clk edge, and no earlier than the 10th
-       edge counted from the first edge that sampled rst_n low (that edge is
-       the 1st)
+       edge counted from the first edge that sampled rst_n low since the
+       pipeline reset was last high (that edge is the 1st)
    * - CLK_IN_RESET set (rst_n low)
      - within 3 ring_clk edges after the clk domain's synchronizer output falls
    * - CLK_IN_RESET cleared (rst_n high)
@@ -593,7 +600,9 @@ CLK_IN_RESET is stretched by 32 clk cycles so that the ring side sees even a
 clk reset that falls between two ring_clk edges, and answers the request
 outstanding at that reset. A ring reset sets CLK_RESET_SEEN, since a clk reset
 during it would leave no record. When a set and a write-1 clear of
-CLK_RESET_SEEN meet in one cycle, the set wins. Because a clk reset clears the fill mask, software
+CLK_RESET_SEEN meet in one cycle, the set wins. The set by a ring reset ends
+with the reset, so a clear taken at the first packet edge after it clears the
+bit. Because a clk reset clears the fill mask, software
 stages the words again before it repeats a commit that was not answered ok.
 
 Partition ports
