@@ -11,6 +11,7 @@ help:
 
 -include flow/partitions.mk
 -include flow/top.mk
+-include flow/revc.mk
 -include scripts/*.mk
 
 # CI
