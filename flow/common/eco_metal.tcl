@@ -261,6 +261,23 @@ proc eco_metal_pieces {wire} {
   return $pieces
 }
 
+# A via's boxes at a point, each as layer and box.
+proc eco_metal_via_boxes {via_name x y} {
+  set via [[[ord::get_db] getTech] findVia $via_name]
+  if {$via eq "NULL"} {
+    set via [[ord::get_db_block] findVia $via_name]
+  }
+  if {$via eq "NULL"} {
+    utl::error FLW 998 "via $via_name is not in the technology or the block"
+  }
+  set boxes {}
+  foreach box [$via getBoxes] {
+    lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+  }
+  return $boxes
+}
+
 proc eco_metal_overlap {a b} {
   lassign $a layer_a ax1 ay1 ax2 ay2
   lassign $b layer_b bx1 by1 bx2 by2
@@ -535,6 +552,13 @@ proc eco_metal_route {nets before bottom top} {
             lappend attachment [lrange $shape 0 4]
           }
         }
+        foreach via [dict get $piece vias] {
+          foreach box [eco_metal_via_boxes {*}$via] {
+            if {[lsearch -exact $routing_layers [lindex $box 0]] >= 0} {
+              lappend attachment $box
+            }
+          }
+        }
       }
     }
     if {![eco_metal_joined $keep $old_pins] || ([llength $new_terms] > 0 && [llength $attachment] == 0)} {
@@ -569,8 +593,19 @@ proc eco_metal_route {nets before bottom top} {
         }
         puts $plan [list shape $name $layer $x1 $y1 $x2 $y2]
       }
+      # With new pins, a kept via's metal on the routing layers is part of
+      # the branch's pin too, and only its cut and other metal are special,
+      # or the router would see the branch touch its own net as a short.
       foreach via [dict get $piece vias] {
-        puts $plan [list via $name {*}$via]
+        if {[llength $new_terms] == 0} {
+          puts $plan [list via $name {*}$via]
+          continue
+        }
+        foreach box [eco_metal_via_boxes {*}$via] {
+          if {[lsearch -exact $routing_layers [lindex $box 0]] < 0} {
+            puts $plan [list shape $name {*}$box]
+          }
+        }
       }
     }
     if {[llength $new_terms] > 0} {
@@ -593,6 +628,7 @@ proc eco_metal_route {nets before bottom top} {
   set ::env(ECO_METAL_DRC) $drc_file
   set ::env(ECO_METAL_BOTTOM) $bottom
   set ::env(ECO_METAL_TOP) $top
+  set ::env(ECO_METAL_MARGIN) 20
   exec {*}$::env(OPENROAD_CMD) -no_splash $::eco_metal_dir/eco_metal_scratch.tcl >@ stdout 2>@ stderr
 
   if {![file exists $wire_file]} {
@@ -631,18 +667,37 @@ proc eco_metal_route {nets before bottom top} {
   return [eco_metal_drc_count $drc_file]
 }
 
-# The router's report opens each violation with its rule name.
+# The router's report opens each violation with its rule name, followed by
+# its sources. A marker between a kept wire and its own branch is not
+# counted, since the two are one net in the database.
 proc eco_metal_drc_count {drc_file} {
   if {![file exists $drc_file]} {
     utl::error FLW 991 "no DRC report $drc_file"
   }
   set channel [open $drc_file]
   set count 0
+  set own 0
+  set open_violation 0
   while {[gets $channel line] >= 0} {
     if {[regexp {^\s*violation type:} $line]} {
-      incr count
+      if {$open_violation} {
+        utl::error FLW 997 "a violation in $drc_file has no sources"
+      }
+      set open_violation 1
+    } elseif {$open_violation && [regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set names [lsort -unique [lmap source $sources {regsub {^net:} $source {}}]]
+      if {[llength $names] == 2 && [lindex $names 1] eq "[lindex $names 0]__branch"} {
+        incr own
+      } else {
+        incr count
+      }
+      set open_violation 0
     }
   }
   close $channel
+  if {$open_violation} {
+    utl::error FLW 997 "a violation in $drc_file has no sources"
+  }
+  puts "Router markers between a kept wire and its own branch: $own"
   return $count
 }

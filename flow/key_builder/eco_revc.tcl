@@ -213,8 +213,16 @@ set changed [eco_metal_changed $nets_before]
 puts "Nets with changed pins: [llength $changed]"
 set drc [eco_metal_route $changed $nets_before M2 M4]
 puts "Router DRC violations: $drc"
+
+# Markers that the router leaves stand in signoff/pending, and the database
+# still goes on, so that sign-off's drc and lvs judge the layout.
+set pending $::env(ROOT)/scripts/pending_row.py
 if {$drc > 0} {
-  utl::error FLW 974 "the routing of the change left $drc DRC violations"
+  utl::warn FLW 974 "the routing of the change left $drc DRC violations"
+  exec python3 $pending set key_builder_revc-route \
+    "$drc router markers on the changed nets (build/flow/key_builder/reports/asap7/key_builder/revc/eco_metal_drc.rpt)"
+} else {
+  exec python3 $pending clear key_builder_revc-route
 }
 
 # ANTENNAS
@@ -228,7 +236,11 @@ foreach net $changed {
 puts "Changed nets over the antenna rule: $antenna_nets"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_revc_antennas.rpt
 if {$antenna_nets > 0} {
-  utl::error FLW 975 "$antenna_nets changed nets break the antenna rule"
+  utl::warn FLW 975 "$antenna_nets changed nets break the antenna rule"
+  exec python3 $pending set key_builder_revc-antenna \
+    "$antenna_nets changed nets over the antenna rule (build/flow/key_builder/reports/asap7/key_builder/revc/eco_revc_antennas.rpt)"
+} else {
+  exec python3 $pending clear key_builder_revc-antenna
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
