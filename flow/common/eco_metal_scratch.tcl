@@ -258,7 +258,7 @@ set bottom $::env(ECO_METAL_BOTTOM)
 set top $::env(ECO_METAL_TOP)
 set_routing_layers -signal $bottom-$top -clock $bottom-$top
 global_route -verbose
-detailed_route -output_drc $::env(ECO_METAL_DRC) -verbose 1
+detailed_route -output_drc $::env(ECO_METAL_DRC) -verbose 1 -droute_end_iter $::env(ECO_METAL_END_ITER)
 
 # Every routed shape must lie well inside the window.
 set outside 0
