@@ -628,7 +628,6 @@ proc eco_metal_route {nets before bottom top} {
   set ::env(ECO_METAL_DRC) $drc_file
   set ::env(ECO_METAL_BOTTOM) $bottom
   set ::env(ECO_METAL_TOP) $top
-  set ::env(ECO_METAL_MARGIN) 20
   # On the key builder the first six router iterations take about ten
   # minutes and each later one up to fifteen. All 64 took 3 h 18 min and
   # still left markers, more time than make signoff has for a stage, so the

@@ -95,98 +95,11 @@ foreach name [dict keys $specials] {
   [dict get $changed $name] setSpecial
 }
 
-# ROUTING WINDOW
-# The router only needs the surroundings of the nets that it routes, and
-# every held shape elsewhere costs each of its iterations time: held shapes
-# are taken and cells kept only in tiles within ECO_METAL_MARGIN of a routed
-# net's pins. A route that leaves the tiles within half that margin is an
-# error, since the router did not see what lies beyond.
-set micron [$block getDbUnitsPerMicron]
-set tile [expr {2 * $micron}]
-set margin [expr {int($::env(ECO_METAL_MARGIN) * $micron)}]
-set routed_nets {}
-dict for {name net} $changed {
-  if {![dict exists $specials $name]} {
-    lappend routed_nets $net
-  }
-}
-lappend routed_nets {*}[dict values $branches]
-
-proc net_box {net} {
-  set boxes {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  lassign [lindex $boxes 0] x1 y1 x2 y2
-  foreach box $boxes {
-    lassign $box bx1 by1 bx2 by2
-    set x1 [expr {min($x1, $bx1)}]
-    set y1 [expr {min($y1, $by1)}]
-    set x2 [expr {max($x2, $bx2)}]
-    set y2 [expr {max($y2, $by2)}]
-  }
-  return [list $x1 $y1 $x2 $y2]
-}
-
-proc mark_tiles {map box grow} {
-  upvar $map tiles
-  lassign $box x1 y1 x2 y2
-  for {set ix [expr {($x1 - $grow) / $::tile}]} {$ix <= ($x2 + $grow) / $::tile} {incr ix} {
-    for {set iy [expr {($y1 - $grow) / $::tile}]} {$iy <= ($y2 + $grow) / $::tile} {incr iy} {
-      dict set tiles $ix,$iy 1
-    }
-  }
-}
-
-proc in_tiles {map x1 y1 x2 y2} {
-  for {set ix [expr {$x1 / $::tile}]} {$ix <= $x2 / $::tile} {incr ix} {
-    for {set iy [expr {$y1 / $::tile}]} {$iy <= $y2 / $::tile} {incr iy} {
-      if {[dict exists $map $ix,$iy]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-proc inside_tiles {map x1 y1 x2 y2} {
-  for {set ix [expr {$x1 / $::tile}]} {$ix <= $x2 / $::tile} {incr ix} {
-    for {set iy [expr {$y1 / $::tile}]} {$iy <= $y2 / $::tile} {incr iy} {
-      if {![dict exists $map $ix,$iy]} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
-
-set ::window [dict create]
-set allowed_tiles [dict create]
-foreach net $routed_nets {
-  set box [net_box $net]
-  mark_tiles ::window $box $margin
-  mark_tiles allowed_tiles $box [expr {$margin / 2}]
-}
-
 # HELD NETS
 # Every other net becomes special too, each segment, via and patch of its
-# wire in the window a special shape of the same box, so that the router
-# sees it as fixed metal. Segment boxes already hold their extensions and
-# are taken with square ends.
-proc hold_box {special layer x1 y1 x2 y2} {
-  if {[in_tiles $::window $x1 $y1 $x2 $y2]} {
-    special_box $special $layer $x1 $y1 $x2 $y2
-  }
-}
-
+# wire a special shape of the same box, so that the router sees it as fixed
+# metal. Segment boxes already hold their extensions and are taken with
+# square ends.
 proc hold_net {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -199,9 +112,6 @@ proc hold_net {net} {
     while {[$path_iterator getNextPath $path]} {
       while {[$path_iterator getNextShape $path_shape]} {
         set shape [$path_shape cget -shape]
-        if {![in_tiles $::window [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-          continue
-        }
         if {[$shape isVia]} {
           set point [$path_shape cget -point]
           set via [$shape getTechVia]
@@ -224,7 +134,7 @@ proc hold_net {net} {
         point - point_ext { lassign $arguments x y }
         rect {
           lassign $arguments dx1 dy1 dx2 dy2
-          hold_box $special [$tech findLayer $layer] [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]
+          special_box $special [$tech findLayer $layer] [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]
         }
       }
     }
@@ -242,47 +152,12 @@ foreach net [$block getNets] {
 }
 puts "Held nets: $held, nets changed: [dict size $changed], branches: [dict size $branches]"
 
-# Cells outside the window go, with their pins.
-set removed 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {![in_tiles $::window [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-}
-puts "Window: [dict size $::window] tiles of 2 um, cells outside it removed: $removed"
-
 # ROUTING
 set bottom $::env(ECO_METAL_BOTTOM)
 set top $::env(ECO_METAL_TOP)
 set_routing_layers -signal $bottom-$top -clock $bottom-$top
 global_route -verbose
 detailed_route -output_drc $::env(ECO_METAL_DRC) -verbose 1 -droute_end_iter $::env(ECO_METAL_END_ITER)
-
-# Every routed shape must lie well inside the window.
-set outside 0
-foreach net $routed_nets {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set path_iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $path_iterator begin $wire
-  while {[$path_iterator getNextPath $path]} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {![inside_tiles $allowed_tiles [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-        incr outside
-      }
-    }
-  }
-}
-if {$outside > 0} {
-  utl::error FLW 996 "$outside routed shapes leave the routing window"
-}
 
 # Wires of the nets routed whole, and each branch under its net's name.
 set channel [open $::env(ECO_METAL_WIRES) w]
