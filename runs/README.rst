@@ -309,3 +309,13 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - 12 to 21 router markers
      - 38 spares connected, none added or moved
      - 620f0bd
+   * - `signoff_main_revc <signoff_main_revc.rst>`_
+     - all levels, revisions A, B and C
+     - make signoff on main with revision C's stage; partitions fail only on record, revision C's key builder on its 55 router markers and slew, the top's layout check on spare spacing; the top's sign-off runs and revision C's top not finished
+     - +12.5 (slice), +11.0 (key builder)
+     - 0
+     - +7.1 at FF (slice), +13.3 at FF (key builder)
+     - 0
+     - 55 router markers (key builder, revision C)
+     - cell area 3738.6 um2 (slice), 3875.3 um2 (key builder)
+     - 7590859

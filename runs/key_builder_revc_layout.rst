@@ -169,3 +169,6 @@ Status
   The sign-off DRC would.
 - The region picture (runs/key_builder_revc_region.png) was not made, as
   there is no routed result.
+
+The stage as it stands now, and its first run on revision B's database
+inside ``make signoff``, are recorded in run signoff_main_revc.

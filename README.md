@@ -25,22 +25,43 @@ signed-off design. What stands on main:
 - Revision C's function: RTL and bench patches in eco/revc/, reference
   model, revc cases, designs and sign-off configurations, and CI on
   key_builder_revc and atcam_top_revc (specification, Late changes
-  (revisions B and C)). `make atcam_top-revc` and `make handoff-revc` are
-  written but not yet run.
+  (revisions B and C)). `make handoff-revc` is written but not yet run.
 - Revision C's layout stage (flow/key_builder/eco_revc.tcl with
-  flow/common/eco_metal*.tcl and flow/revc.mk) is written but has not been
-  run on revision B's database, and flow/revc.mk is not yet part of make.
+  flow/common/eco_metal*.tcl, included through flow/revc.mk) is part of
+  `make signoff`. It connects 38 spare cells of revision B's routed key
+  builder and routes their nets on M2 to M4 with every other wire held, for
+  six router iterations, and the database goes on to sign-off with the
+  markers that remain (run signoff_main_revc).
 
-Open for release 1.3:
+Open for release 1.3, from `make signoff` on main (run signoff_main_revc,
+93b42f6 with the revision C stage's fixes, 7590859). Every failed check
+below stands in signoff/pending with its figure.
+- The partitions of both revisions fail sign-off only on record: their
+  cell area (+2.4% and +3.1%), and the key builder's power (+7.0%) and wire
+  (+3.2%), differ from release 1.2's figures in runs/signoff.csv by more
+  than 2%. The spare cells account for the area. The key builder's power
+  and wire were not traced further. Revision B's slice adds 30 cells
+  against release 1.2's 27.
+- Revision C's key builder ends its routing with 55 router markers. Its
+  sign-off fails lvs (13 shorts), parasitics (2 nets open), electrical
+  (18 pins over the slew limit at SS, worst 0.703 ns on spare_key5_inv1/A,
+  on the unbuffered runs from the profile sites to the key sites), routing
+  and drc. Setup and hold pass (through the changed nets 36.8 ps of setup
+  at SS, 13.8 ps of hold at FF).
 - Both partitions' register windows miss the 20 ps about the mean on the
-  new base (run partition_tree_spares, from 5a6f036): key builder -14.1 to
-  +21.6 ps at SS and +27.2 ps at FF, slice -23.3 to +39.8 ps at SS. The late
-  registers sit below branches whose nets or root legs extract much later
-  than the tree stage's global route times them. A balance on the
-  extraction (flow/common/eco_clock_balance.tcl) was tried once and is not
-  in the flow.
-- No sign-off run, top build or revision B or C build has been made on the
-  new base.
+  new base: at SS the key builder reads -14.8 to +22.0 ps and the slices
+  -23.3 to +40.1 ps in this run (causes in run partition_tree_spares). The
+  window is reported by the skew check and is not one of its limits.
+- The top's layout check fails its spare spacing: the farthest logic cell
+  lies 40.0 to 41.9 um from the nearest spare of each kind, against the
+  specification's 40 um. For AND2 it is one buffer that the ECO stage's net
+  splitting placed after the spares (wire3973, at 254.6, 81.7 um), 41.9 um
+  away, and the next farthest cell lies 32.8 um away.
+- The top's sign-off runs in all three revisions, the base checks from
+  clock skew at FF on, and the checks of revisions B and C had not finished
+  when the run was stopped, so no top-level sign-off result of the new base
+  exists yet. Flat timing and skew at SS are met (hold at FF +7.06 ps inside
+  the levels, skew 65.1 ps).
 
 Release 1.2 is commit e751ba2, and is signed off. One `make signoff
 SIGNOFF_RECORD=--record` from a clean checkout of it rebuilt every level of
@@ -273,10 +294,12 @@ side by side:
 - `signoff run --early` on every level: the placed slice, and the synthesized
   key builder and top.
 
-`make signoff` rebuilds every level of both revisions from a clean checkout
-to GDS and runs `signoff run` on all six configurations, then the project's
-own checks on both hierarchies (`make check-layout flat-timing clock-skew
-scan-shift reset-x ir-partitions`, and the same with `LEVEL_SUFFIX=_revb`).
+`make signoff` rebuilds every level of all three revisions from a clean
+checkout to GDS and runs `signoff run` on all eight configurations, then the
+project's own checks on the three hierarchies (`make check-layout
+flat-timing clock-skew scan-shift reset-x ir-partitions`, and the same with
+`LEVEL_SUFFIX=_revb` and `LEVEL_SUFFIX=_revc`). Revision C's slice is
+revision B's, so its checks read the slice's revision B run.
 Each stage starts once the stages that it reads are done, up to five at
 once, each logged in build/logs, and the target ends with every stage's exit
 status. It runs outside CI and took 2 hours 45 minutes in the release 1.2 run
