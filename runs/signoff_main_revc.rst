@@ -84,7 +84,7 @@ earlier stage.
      - 1
    * - signoff-power-atcam_top, signoff-checks
      - 06:32, 06:35
-     - 06:35, running at 07:10
+     - 06:35, running at 07:18
      - 0, not known
    * - atcam_top-revb, signoff-power-atcam_top_revb
      - 06:32, 06:45
@@ -176,7 +176,8 @@ revisions A and B (also run by hand ahead of the checks stages).
 
 Flat timing is met in func and shift mode at SS and FF, with hold at FF
 +7.06 ps inside the levels and +7.14 ps across them. Insertion and skew are
-met at SS: 510.7 to 575.8 ps, 65.1 ps of skew. The windows about each
+met at SS (510.7 to 575.8 ps, 65.1 ps of skew) and at FF (354.4 to
+428.8 ps, 74.3 ps). The top's scan shift check passes on its chains. The windows about each
 partition's mean at SS are -23.3 to +40.1 ps in the slices (311 of 2,263
 flops outside 20 ps) and -14.8 to +22.0 ps in the key builder (10 of 2,069).
 
@@ -187,6 +188,7 @@ Not run or not finished
 
 The session ended while these still ran or waited, so their results are not
 known: the top's three sign-off runs (started at 06:32, 06:45 and 07:00),
-the base checks from clock skew at FF on, and the checks of revisions B and C.
+the base checks after the top's scan shift, and the checks of revisions B
+and C.
 ``make signoff`` therefore did not reach its summary, and no run time is
 given for it.

@@ -57,11 +57,11 @@ below stands in signoff/pending with its figure.
   specification's 40 um. For AND2 it is one buffer that the ECO stage's net
   splitting placed after the spares (wire3973, at 254.6, 81.7 um), 41.9 um
   away, and the next farthest cell lies 32.8 um away.
-- The top's sign-off runs in all three revisions, the base checks from
-  clock skew at FF on, and the checks of revisions B and C had not finished
-  when the run was stopped, so no top-level sign-off result of the new base
-  exists yet. Flat timing and skew at SS are met (hold at FF +7.06 ps inside
-  the levels, skew 65.1 ps).
+- The top's sign-off runs in all three revisions, the base checks after
+  the top's scan shift, and the checks of revisions B and C had not
+  finished when the run was stopped, so no top-level sign-off result of the
+  new base exists yet. Flat timing, insertion and skew are met (hold at FF
+  +7.06 ps inside the levels, skew 65.1 ps at SS and 74.3 ps at FF).
 
 Release 1.2 is commit e751ba2, and is signed off. One `make signoff
 SIGNOFF_RECORD=--record` from a clean checkout of it rebuilt every level of
