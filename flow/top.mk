@@ -105,10 +105,17 @@ atcam_top-check:
 	atcam_top-corner-timing atcam_top-congestion-route atcam_top-layout-picture
 
 # Hold passes of one corner each follow the tree, FF for the inputs, then SS
-# for the outputs, and write the tree stage's database again.
+# for the outputs, and write the tree stage's database again. They run once
+# on each tree that the flow builds, which hold_passes.done marks, so that a
+# second make leaves the tree stage's database and the stages after it as
+# they are.
 atcam_top-cts:
 	$(top_orfs) cts
-	$(MAKE) --no-print-directory atcam_top-hold-passes
+	if [ ! -f $(TOP_RESULTS)/hold_passes.done ] || [ $(TOP_RESULTS)/4_1_cts.odb -nt $(TOP_RESULTS)/hold_passes.done ]; then \
+	  $(MAKE) --no-print-directory atcam_top-hold-passes && touch $(TOP_RESULTS)/hold_passes.done; \
+	else \
+	  echo "atcam_top-cts: the hold passes have run on this tree ($(TOP_RESULTS)/hold_passes.done)"; \
+	fi
 	$(MAKE) --no-print-directory atcam_top-clock-report TOP_REPORT_ODB=4_cts.odb
 
 atcam_top-hold-passes:

@@ -126,11 +126,91 @@ foreach {group pattern count} $spare_groups {
   }
 }
 
+# WIRE POINTS
+# A level whose logic lies in channels between blocks (the top) gets many of
+# its cells after this point: repair_design buffers the long wires there, and
+# the tree and hold repair add more (in run signoff_main_revc the top had
+# 5,982 logic cells after global placement and 9,978 at the end). Such a
+# level sets spare_wire_step
+# (um), and its grid sites are then spread over points at that step on the
+# straight line from each net's one driver to each of its loads as well,
+# keeping the points that lie on a row (none over a block).
+set wire_points {}
+if {[info exists spare_wire_step]} {
+  set step [expr {$spare_wire_step * $micron}]
+  # Row spans by the row's lower edge; every row is one site high.
+  set row_spans [dict create]
+  set row_base ""
+  set row_height ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    if {$row_base eq "" || [$box yMin] < $row_base} {
+      set row_base [$box yMin]
+    }
+    set row_height [$box dy]
+  }
+  if {$row_base eq ""} {
+    utl::error FLW 948 "spare cells: no rows for the wire points"
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set drivers {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [list $x $y]
+      } else {
+        lappend loads [list $x $y]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend drivers $point
+      } else {
+        lappend loads $point
+      }
+    }
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    lassign [lindex $drivers 0] driver_x driver_y
+    foreach load $loads {
+      lassign $load load_x load_y
+      set length [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+      for {set along $step} {$along < $length} {set along [expr {$along + $step}]} {
+        set x [expr {$driver_x + ($load_x - $driver_x) * double($along) / $length}]
+        set y [expr {$driver_y + ($load_y - $driver_y) * double($along) / $length}]
+        set row_y [expr {$row_base + int(floor(($y - $row_base) / $row_height)) * $row_height}]
+        if {![dict exists $row_spans $row_y]} {
+          continue
+        }
+        foreach span [dict get $row_spans $row_y] {
+          if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+            lappend wire_points [list $x $y]
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "Spare cells: [llength $wire_points] wire points at $spare_wire_step um"
+}
+
 # SITES ON THE GRID
-# The rest spread over all logic, each where the largest gap remains.
+# The rest spread over all logic (and the wire points), each where the
+# largest gap remains.
 set placed [lmap site $sites {lindex $site 1}]
 set index 0
-foreach point [choose_sites $logic_points $placed $spare_grid_sites] {
+foreach point [choose_sites [concat $logic_points $wire_points] $placed $spare_grid_sites] {
   lappend sites [list grid$index $point]
   incr index
 }
