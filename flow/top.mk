@@ -217,7 +217,19 @@ atcam_top-revc:
 	  TOP_VARIANT=revc VIEW_DIR=$(REVC_VIEW_DIR)
 	$(MAKE) --no-print-directory atcam_top-clock-report atcam_top-corner-timing TOP_REPORT_ODB=6_final.odb \
 	  TOP_VARIANT=revc VIEW_DIR=$(REVC_VIEW_DIR)
+	$(MAKE) --no-print-directory atcam_top-revc-same
 	touch $(BUILD)/flow/atcam_top/results/asap7/atcam_top/revc/revc.done
+
+# Sign-off's frozen check stops on a start database equal to the final one
+# ("frozen.start is the final layout itself"), which revision C's top is by
+# design, so this stands in for it: the final database must equal revision
+# B's byte for byte.
+.PHONY: atcam_top-revc-same
+atcam_top-revc-same:
+	cmp $(BUILD)/flow/atcam_top/results/asap7/atcam_top/revb/6_final.odb \
+	  $(BUILD)/flow/atcam_top/results/asap7/atcam_top/revc/6_final.odb \
+	  || { echo "atcam_top-revc: the top's database differs from revision B's"; exit 1; }
+	echo "atcam_top-revc: the top's database equals revision B's"
 
 # One hold pass of the ECO stage at RUN_CORNER.
 .PHONY: atcam_top-eco-hold
