@@ -1501,6 +1501,14 @@ instance name, and the rest spread over all logic. Within a group the first
 site goes to the member cell nearest the group's centre. Every further site,
 in a group and on the grid, goes to the cell farthest in Manhattan distance
 from every site chosen so far, which keeps the largest gap near its least.
+Sites are chosen after global placement, and at the top most cells come
+later: repair_design buffers the long wires in the channels between the
+partitions, and the tree and hold repair add more. The top's grid sites are
+therefore spread over the logic cells and also over points every 4 um on
+the straight line from each net's driver to each of its loads, where such a
+point lies on a row. Chosen among the cells alone, they left one long-wire
+buffer between slices 1 and 3 41.9 um from its nearest AND2 spare (run
+signoff_main_revc).
 
 .. list-table::
    :header-rows: 1

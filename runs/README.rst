@@ -319,3 +319,13 @@ views written at placement, or on the typical-only SRAM models, are estimates.
      - 55 router markers (key builder, revision C)
      - cell area 3738.6 um2 (slice), 3875.3 um2 (key builder)
      - 7590859
+   * - `signoff_main_revc_second <signoff_main_revc_second.rst>`_
+     - all levels, revisions A, B and C
+     - make signoff on main with the top's spare sites chosen over the wires as well; partitions and revision C's key builder OPEN on listed misses, the top's sign-off failing on levels and record, base checks passing (spare spacing 34.0 um against 40 at the top)
+     - +33.2 (top, sign-off), +17.2 (flat, inside)
+     - 0
+     - +7.06 inside, +4.35 across, at FF (flat)
+     - 0
+     - 0 at the top in revisions A and B; 5 in revision C, inside the key builder
+     - cell area 1267.5 um2 (top)
+     - 73727df

@@ -21,7 +21,8 @@ open, and no level of it is signed off. Release 1.2 (e751ba2) stays the
 signed-off design. What stands on main:
 - Spare cells in every level, placed by flow/common/spare_cells.tcl after
   global placement (specification, Spare cells), counted by kind by the
-  layout check. Spare flops are on clk, on leaves of their own.
+  layout check. Spare flops are on clk, on leaves of their own. The top's
+  grid sites are spread over its nets' wire points as well as its cells.
 - Revision C's function: RTL and bench patches in eco/revc/, reference
   model, revc cases, designs and sign-off configurations, and CI on
   key_builder_revc and atcam_top_revc (specification, Late changes
@@ -33,35 +34,53 @@ signed-off design. What stands on main:
   six router iterations, and the database goes on to sign-off with the
   markers that remain (run signoff_main_revc).
 
-Open for release 1.3, from `make signoff` on main (run signoff_main_revc,
-93b42f6 with the revision C stage's fixes, 7590859). Every failed check
-below stands in signoff/pending with its figure.
-- The partitions of both revisions fail sign-off only on record: their
-  cell area (+2.4% and +3.1%), and the key builder's power (+7.0%) and wire
-  (+3.2%), differ from release 1.2's figures in runs/signoff.csv by more
-  than 2%. The spare cells account for the area. The key builder's power
-  and wire were not traced further. Revision B's slice adds 30 cells
-  against release 1.2's 27.
+Open for release 1.3, from `make signoff` on main (run
+signoff_main_revc_second: 73727df, on the partitions' databases of run
+signoff_main_revc; its last checks had not finished when it was written
+up). Every failed check below stands in signoff/pending with its figure, and
+`make signoff` still exits 1 while any of them fails.
+- The partitions of both revisions are OPEN: they fail sign-off only on
+  record, against release 1.2's figures in runs/signoff.csv. Cell area is
+  +2.4% (key builder) and +3.1% (slice) from the spare cells; the key
+  builder's power (+7.0%) and wire (+3.2%) were not traced further; revision
+  B's slice adds 30 cells against 27.
 - Revision C's key builder ends its routing with 55 router markers. Its
-  sign-off fails lvs (13 shorts), parasitics (2 nets open), electrical
+  sign-off is OPEN on lvs (13 shorts), parasitics (2 nets open), electrical
   (18 pins over the slew limit at SS, worst 0.703 ns on spare_key5_inv1/A,
-  on the unbuffered runs from the profile sites to the key sites), routing
-  and drc. Setup and hold pass (through the changed nets 36.8 ps of setup
-  at SS, 13.8 ps of hold at FF).
+  on the unbuffered runs from the profile sites to the key sites), routing,
+  drc and record. Setup and hold pass (through the changed nets 36.8 ps of
+  setup at SS, 13.8 ps of hold at FF).
+- The top's sign-off fails on levels and record. levels finds no PASS run
+  of the partitions, which are OPEN (and in this run their GDS had been
+  merged again after the views copied them). Record: cell area +6.6% from
+  the top's 360 spare cells; power 5.410 mW with the partitions counted only
+  through their Liberty views (185.2 mW by hand with their runs' power,
+  +2.8%); setup at SS +33.2 ps against +69.5 ps, on the path from
+  u_slice3/scan_out[0] to port scan_out[16], not traced further. Every other
+  check passes, drc, lvs, ir and mutants included.
+- Revision B's top fails sign-off on record only, with levels OPEN on the
+  partitions' runs: cell area +6.6%, 3 hold buffers of the late change's
+  passes against 0, power 185.08 mW against 180.07 (+2.8%, the partitions
+  counted by their runs), and the same setup path as the base's (+33.2 ps).
+  Its checks pass.
+- Revision C's top fails sign-off on drc (M3.S.6 2, V1.M2.EN.2 3, all
+  inside the key builder, from its routing markers) and record (no row yet),
+  and on frozen and the goals on cells, which sign-off cannot judge on a
+  database that equals revision B's by design ('tool:' rows; `make
+  atcam_top-revc-same` compares the two byte for byte in their place). lvs
+  passes at the top. Its flat timing and skew checks do not run, since two
+  of the key builder's nets are only partly extracted; its scan shift, reset
+  and IR checks and the summary of `make signoff` had not finished when the
+  run was written up.
 - Both partitions' register windows miss the 20 ps about the mean on the
   new base: at SS the key builder reads -14.8 to +22.0 ps and the slices
-  -23.3 to +40.1 ps in this run (causes in run partition_tree_spares). The
-  window is reported by the skew check and is not one of its limits.
-- The top's layout check fails its spare spacing: the farthest logic cell
-  lies 40.0 to 41.9 um from the nearest spare of each kind, against the
-  specification's 40 um. For AND2 it is one buffer that the ECO stage's net
-  splitting placed after the spares (wire3973, at 254.6, 81.7 um), 41.9 um
-  away, and the next farthest cell lies 32.8 um away.
-- The top's sign-off runs in all three revisions, the base checks after
-  the top's scan shift, and the checks of revisions B and C had not
-  finished when the run was stopped, so no top-level sign-off result of the
-  new base exists yet. Flat timing, insertion and skew are met (hold at FF
-  +7.06 ps inside the levels, skew 65.1 ps at SS and 74.3 ps at FF).
+  -23.3 to +40.1 ps (causes in run partition_tree_spares). The window is
+  reported by the skew check and is not one of its limits.
+- The base checks pass: every layout item at every level, spare spacing at
+  the top included (32.6 to 34.0 um against 40 um, with the sites chosen
+  over the wires as well), flat timing (hold at FF +7.06 ps inside the
+  levels, +4.35 ps across), insertion and skew (66.5 ps at SS, 74.6 ps at
+  FF), scan shift, four-state reset and the partitions' IR.
 
 Release 1.2 is commit e751ba2, and is signed off. One `make signoff
 SIGNOFF_RECORD=--record` from a clean checkout of it rebuilt every level of
@@ -308,6 +327,11 @@ ECO stage, the top 56 minutes on their views, the revision B scripts 22
 minutes for both partitions and 7 for the top, each sign-off run 12 to 14
 minutes for a partition and 28 minutes for the top, and the own checks 23
 minutes for revision A and 21 for revision B.
+Run it on an empty build folder. A second run on a used one keeps the
+databases but merges each partition's GDS again (ORFS's finish target
+always merges), and the views that the top copied earlier then differ from
+the partitions' GDS in their header dates, so the top's levels check finds
+no run of the partitions on its views (run signoff_main_revc_second).
 `SIGNOFF_RECORD=--record` renews runs/signoff.csv. Each own check writes its
 miss into signoff/pending under a key without a colon, and clears it when it
 passes. `make handoff` writes the hand-off views of both revisions under
